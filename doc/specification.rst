@@ -1,0 +1,687 @@
+Specification
+=============
+
+Marshfield-DFE is the receive digital front end of the NR handset modem. It
+sits between the RF deframer and the FFT engine. Each antenna stream of 24-bit
+complex samples is decimated by 1, 2 or 4, resampled by a cubic Farrow
+interpolator to the FFT rate of the current numerology, stripped of its cyclic
+prefix and placed into FFT windows of 16-bit I and Q. The block runs in two rate
+modes on one routed ASAP7 database: mode W with the core on pll_a at 1.41 GHz,
+and mode N with the core on pll_b at 737.28 MHz, so that PLL A can be stopped
+in FR1-only operation.
+
+The top level ``marshfield_dfe`` is flat. The lane count ``LANES`` is its only
+sizing parameter (planned 4, accepted 2 to 4). Ports and registers are given
+in the Interface notes. Every sample carries the time at which the deframer
+delivered it, counted in dfr_clk cycles, and all timing in the data path is
+worked out from these timestamps.
+
+Units
+-----
+
+==================== ============================== ========== ======================= ===============================================
+Unit                 Module                         Count      Clock                   Job
+==================== ============================== ========== ======================= ===============================================
+Ingress FIFO         ``dfe_ingress_fifo``           per lane   dfr_clk, core_clk       two-clock FIFO on one 64x64 register file
+Half-band decimator  ``dfe_halfband``               per lane   core_clk (lane gate)    two 11-tap stages, decimation 1, 2 or 4
+Farrow resampler     ``dfe_farrow``                 per lane   core_clk (lane gate)    cubic interpolation in Horner form
+Phase accumulator    ``dfe_phase_accumulator``      per lane   core_clk (lane gate)    32-bit output time, one-cycle update
+Multiplier           ``dfe_multiplier``             3 per lane core_clk (lane gate)    29 by 16 bit, two's complement, pipelined
+Window aligner       ``dfe_aligner``                per lane   core_clk (aligner gate) CP removal, windows, four 256x64 SRAMs
+Egress               ``dfe_egress``                 per lane   core_clk                FFT port flops and two-entry skid buffer
+Lane                 ``dfe_lane``                   per lane   core_clk                FIFO read side and the units above
+Sequencer            ``dfe_sequencer``              1          core_clk                start, switches, window start, timing advance
+Register port        ``dfe_cfg_port``               1          cfg_clk                 four-phase port, handshake into the core
+Registers            ``dfe_registers``              1          core_clk                control, numerology table, status, counters
+Clock mux            ``dfe_clock_mux``              1          pll_a, pll_b, scan_clk  three-leg glitch-free switch, one merge gate
+==================== ============================== ========== ======================= ===============================================
+
+Every kit cell and macro is instantiated behind a wrapper: ``dfe_clock_gate``,
+``dfe_sync`` (two stages, with or without asynchronous clear),
+``dfe_reset_sync``, ``dfe_sram_256x64``, ``dfe_regfile_64x64`` and
+``dfe_test_clock_mux``. The write sides of the FIFOs, the common timestamp
+counter and the drop counters sit with the deframer pins on dfr_clk. We keep
+our own behavioural models of both macros, because the kit's register-file
+model has the wrong ports and its SRAM model ORs writes.
+
+Rates and capacity
+------------------
+
+A lane accepts at most one FIFO word every two core cycles. I and Q share
+each arithmetic unit on alternate cycles, and unit interfaces carry I and Q
+side by side with one valid strobe. The lane capacity is therefore half the
+core frequency:
+
+* mode W: 1410 MHz / 2 = 705 Msps per lane, 4 x 705 = 2.82 Gsps for four lanes
+* mode N: 737.28 MHz / 2 = 368.64 Msps per lane, 4 x 368.64 = 1.47 Gsps
+
+The deframer delivers 640 Msps per stream in mode W (a sample in every
+dfr_clk cycle) and 320 Msps in mode N (at most every other cycle). It cannot
+offer the capacity, so the throughput figures are measured as samples taken
+from the four FIFOs per nanosecond while every FIFO holds data (the
+throughput runs). The drain margin of a FIFO is the capacity over the arrival
+rate:
+
+* mode W: 705 - 640 = 65 Msps, 10.2 %
+* mode N: 368.64 - 320 = 48.64 Msps, 15.2 %
+
+A full FIFO (64 words) drains in 64 / 65 Msps = 985 ns in W and
+64 / 48.64 Msps = 1.32 us in N. A lane that stops reading overflows an empty
+FIFO after 64 x 1.5625 ns = 100 ns in W and 200 ns in N. The core clock pause
+at a mode switch (Clock mux) is at most 4.1 ns, which is 3 words at 640 Msps.
+
+Downstream of the FIFO the rate only falls. The Farrow gives at most one
+output per post-decimation sample, so the aligner writes at most one sample
+every two cycles. Its SRAMs take one 64-bit word (two samples) per write slot
+and give one word per read slot, each slot every other cycle, so both the
+writer and the reader have twice the rate the Farrow can deliver.
+
+Ingress FIFO
+------------
+
+A single 16-bit timestamp counter counts dfr_clk cycles for all lanes. In
+every dfr_clk cycle in which ``dfr_valid[s]`` is high, lane s is offered the
+64-bit word {I[23:0], Q[23:0], timestamp[15:0]} (I in bits 63:40, Q in 39:16).
+It is written when the FIFO is not full and both of its sides are out of
+reset. Otherwise it is dropped. Drops are counted in an 8-bit wrapping
+counter kept in Gray code on dfr_clk, except while the write side itself is in
+reset.
+
+The storage is one ``dfe_regfile_64x64`` of 64 entries, read data one cycle
+after the read enable. Pointers are 7-bit Gray codes crossed by two-stage
+synchronizers in each direction. The lane reads a word only when the FIFO is
+not empty, the lane is running or priming, and the aligner's free space is at
+least 48 samples (Overlap buffers).
+
+The spacing of sample n is ts(n) - ts(n-1) modulo 2^16. A sample is spaced 2
+if its spacing is 2 or more, and spaced 1 otherwise. The first sample after a
+restart counts as spaced 1 unless the lane has seen an earlier one.
+
+Half-band decimator
+-------------------
+
+Both stages run on every input, and the decimation setting only chooses which
+output goes on to the Farrow. Each stage is the maximally flat 11-tap
+half-band filter
+
+   h = [3, 0, -25, 0, 150, 256, 150, 0, -25, 0, 3] / 512
+
+with unit gain at DC and a zero at the Nyquist frequency. Stage 1 works on
+each component (24-bit signed, taps cleared at restart):
+
+::
+
+   acc = 3*(x[n] + x[n-10]) - 25*(x[n-2] + x[n-8]) + 150*(x[n-4] + x[n-6]) + 256*x[n-5]
+   y1  = sat24((acc + 256) >>> 9)
+
+The absolute taps sum to 612, so ``acc`` stays within 612 x 2^23 and needs 34
+bits signed.
+``>>>`` is an arithmetic shift and ``sat24`` clamps to [-2^23, 2^23 - 1].
+Inputs are counted from 0 at restart. Stage 1 gives y1 on odd counts from 5
+on, once its centre tap x[n-5] holds a sample, and the time of y1 is the
+timestamp of that tap. Stage 2 is identical and runs on the y1 sequence,
+numbered from 0 at the first y1. It gives y2 on odd y1 counts from 5 on, with
+the time of its centre tap y1[m-5].
+
+===== =========== =========================== ============== ===================================
+Code  Decimation  Farrow input                First output   Group delay
+===== =========== =========================== ============== ===================================
+0     1           c1[n] = x[n-5], every input input 5        5 inputs (7.8 ns at 640 Msps)
+1     2           y1                          input 5        5 inputs (7.8 ns at 640 Msps)
+2, 3  4           y2                          input 15       15 inputs (23.4 ns at 640 Msps)
+===== =========== =========================== ============== ===================================
+
+The group delay of dec 4 is 5 inputs for stage 1 plus 5 y1 samples (10
+inputs) for stage 2. At 320 Msps the delays double in time. The delays enter
+no arithmetic, because each post-decimation sample carries the timestamp of
+its centre tap. The first outputs of a path see cleared older taps. They are
+warm-up values, and deterministic.
+
+Decimation 1 takes the centre tap of stage 1 instead of bypassing the stages.
+This departs from the architecture plan (Units and data flow), which bypasses
+them. We take the centre tap so that dec 1 and dec 2 have the same centre and
+the three paths can share one fixed latency from input acceptance, so
+post-decimation samples leave in the order of their inputs.
+
+The code used for the output produced by input n is the current numerology
+entry's ``dec_w`` if input n is spaced 1, and ``dec_n`` if it is spaced 2.
+The choice is made per sample from the timestamps, so the decimation follows
+the deframer's rate change wherever it falls (second review, case 3). A
+numerology switch changes the entry for outputs of inputs accepted after the
+Farrow has decided the last output of the old slot.
+
+Where the path changes to or from dec 4, the post-decimation times show a gap
+or an overlap of up to 10 inputs, and the stage whose input rate changed sees a
+mix of both rates for 10 inputs. A few Farrow outputs are then interpolated
+across the gap or repeated at mu = 0. Their positions on the output grid are
+unaffected.
+
+Farrow resampler
+----------------
+
+The Farrow holds four post-decimation samples p0 (oldest) to p3 with times t0
+to t3, and interpolates between p1 (mu = 0) and p2 (mu = 1) with the cubic
+Keys kernel (a = -1/2). It evaluates twice the result in Horner form:
+
+::
+
+   c3 = -p0 + 3*p1 - 3*p2 + p3          27 bits
+   c2 = 2*p0 - 5*p1 + 4*p2 - p3         28 bits
+   c1 = p2 - p0                         25 bits
+   c0 = 2*p1                            25 bits
+   h  = c3
+   h  = ((h * mu + 2^15) >>> 16) + c2
+   h  = ((h * mu + 2^15) >>> 16) + c1
+   h  = ((h * mu + 2^15) >>> 16) + c0   29 bits, h = 2y in input LSBs
+   out = sat16((h + 2^8) >>> 9)         y / 256, rounded half up
+
+mu is 16 bits unsigned (mu / 65536). The three multipliers take h as 29 bits
+signed and mu zero-extended to 17 bits, and each Horner step takes two
+pipeline stages at 709 ps. The multiplier is the usual two's-complement array
+of Booth or Baugh-Wooley partial products reduced by a Dadda tree and a final
+adder (Orlov and Tsilker, "Computer Organization", chapter 7, section
+"Speeding up integer multiplication"). The architecture plan sizes it at about
+26 by 16 bits. The design uses 29 by 16, because h reaches 29 bits with 24-bit
+inputs. I and Q share the multipliers on alternate cycles. The output leaves
+about 10 cycles after the decision, in order.
+
+The phase accumulator holds ``tau``, the time of the next output, as a 32-bit
+unsigned Q8.24 number in dfr_clk periods. Its integer bits 31:24 compare with
+timestamp bits 7:0, so every compare is modulo 256 dfr periods. ``step`` is
+the output sample period in dfr_clk periods, also Q8.24. Each time a new
+sample enters the tap line of a running lane, the Farrow decides once:
+
+::
+
+   d2 = tau - (t2 << 24)                signed 32 bits
+   if d2 < 0:
+       d1  = tau - (t1 << 24)
+       k   = 0 if (t2 - t1) mod 256 in {0, 1}, 1 if 2..3, 2 if 4..7, 3 if 8 or more
+       mu  = 0 if d1 < 0, else m = d1 >> k, mu = 0xFFFF if m >= 2^24, else m[23:8]
+       tau = tau + step                 output one sample
+   else:
+       no output
+
+The compare, add and reload mux form the only loop in the lane, and they
+close in one cycle. A decision that outputs gives a one-cycle ``tick`` to the
+framer.
+
+The step is held in dfr_clk periods of output time. This departs from the
+architecture plan (Rates and pipeline), which holds the ratio of input to
+output rate after decimation. With the output period in deframer time, neither
+a change of decimation nor the deframer's change between 640 and 320 Msps needs
+a new step or any rescaling of the carried phase (design review, DR2, and
+second review, cases 1 and 3).
+
+Numerology table
+----------------
+
+The table has four entries. Each gives the step, the decimation codes for
+spaced-1 and spaced-2 inputs, the FFT size N = 2^fft_log2 (fft_log2 from 4 to
+12) and the two CP lengths. The step is round(2^24 x 640 / output rate). The
+reset contents are below, with the decimation of each code in parentheses.
+
+=== =========== ============ ====== ====== ======== ==== ========
+e   Output      step         dec_w  dec_n  fft_log2 cp   cp_first
+=== =========== ============ ====== ====== ======== ==== ========
+0   122.88 Msps 0x0535_5555  2 (4)  1 (2)  12       288  320
+1   245.76 Msps 0x029A_AAAB  1 (2)  0 (1)  12       288  320
+2   491.52 Msps 0x014D_5555  0 (1)  0      12       288  320
+3   61.44 Msps  0x0A6A_AAAB  2 (4)  2 (4)  12       288  320
+=== =========== ============ ====== ====== ======== ==== ========
+
+The rates after decimation follow from the codes:
+
+=== ================== ================== ================================
+e   Mode W (640 Msps)  Mode N (320 Msps)  Farrow ratio (both modes)
+=== ================== ================== ================================
+0   160 Msps, 4 dfr    160 Msps, 4 dfr    160 / 122.88 = 1.302
+1   320 Msps, 2 dfr    320 Msps, 2 dfr    320 / 245.76 = 1.302
+2   640 Msps, 1 dfr    320 Msps, 2 dfr    1.302 in W, not usable in N
+3   160 Msps, 4 dfr    80 Msps, 8 dfr     2.604 in W, 1.302 in N
+=== ================== ================== ================================
+
+An entry can be used in a mode only if its step is at least the
+post-decimation spacing in that mode, because the Farrow never gives more
+than one output per input. Entry 2 fails this in mode N (1.302 < 2). The
+framer gives cp_first to symbol 0 of every slot and cp to symbols 1 to 13. A
+numerology whose longer CP falls on another symbol, or only in some slots,
+cannot be framed exactly. Software loads the CP values of the carrier in use.
+
+Start and common grid
+---------------------
+
+After ``rst_core_n``, or after a change of the lane-enable mask, every enabled
+lane restarts. Pipelines, tap lines and counters are cleared, and FIFO
+contents stay. The lanes take the entry named in CONTROL from the registers,
+and any numerology switch pending or in flight is dropped. A lane reads words
+until its tap line holds 4 samples (primed), then stops reading. Priming
+takes 9 inputs at dec 1, 12 at dec 2 and 28 at dec 4.
+
+When every enabled lane is primed, the sequencer takes T0 as the latest t1
+among them, comparing signed 8-bit differences to the first enabled lane. It
+loads tau = T0 << 24 into every enabled lane in the same cycle, and all lanes
+run. All lanes then share one output grid, tau_k = T0 + k x step, and output k
+of every lane belongs to the same time. The compare needs every lane's t1
+within 127 dfr periods of the first enabled lane's. A lane whose FIFO holds
+old words (it was disabled while its stream ran) breaks this, and its first
+outputs are wrong.
+
+Framing, CP removal and windows
+-------------------------------
+
+Output samples of a lane are numbered from 0 at the start. A symbol has
+cp + N samples (cp_first for symbol 0), and a slot has 14 symbols, so a slot of
+the reset table holds 14 x 4096 + 13 x 288 + 320 = 61,408 samples. The writer
+counts ticks to find slot ends. Slot counters are 8 bits and wrap.
+
+Symbol k of the current buffer half starts at S_k, with S_0 = 0 at the start
+of a half and S_(k+1) = S_k + cp_k + N. Its window is the N samples from
+W_k = S_k + cp_k - off_k, where
+
+   off_k = min(offset, max(cp_k - 16, 0))
+
+and offset is the timing-advance offset in output samples. The first
+cp_k - off_k samples and the last off_k samples of the symbol are skipped. The
+limit cp_k - 16 keeps the first 16 samples of a slot, which may come from a
+tap line that mixes the old and new numerology, out of every window. CP values
+must therefore be at least 16 for the offset to be usable, and at most 512
+(the supported range).
+
+A lane is ready to start a window when its reader is idle at S_k and sample
+W_k is in the SRAM as part of a whole word. A reader that is stalled by a full
+egress is not idle. The sequencer starts the window in every enabled lane in
+the same cycle, once the last lane is ready, and broadcasts the offset it used.
+Each reader then streams N samples from W_k as they are written and as its
+egress has room, the first with ``fft_symbol``, and afterwards waits at
+S_(k+1). One lane whose engine holds ready low therefore delays the window
+start in all lanes. The common start is the fix for skewed lanes (design
+review, DR6, and second review, case 5).
+
+Overlap buffers
+---------------
+
+Each lane has four ``dfe_sram_256x64``. Half 0 is SRAM 0 and 1, half 1 is SRAM
+2 and 3, and each half belongs to one numerology at a time. A sample is
+{I[15:0], Q[15:0]}, I upper. Sample i of a half (a ring of 0 to 1023) is in
+word i >> 1, sample 2w at bits 31:0 and 2w + 1 at bits 63:32, and word w is at
+address w[7:0] of SRAM w >> 8 of the half. Each SRAM holds 512 samples, so a
+half holds 1,024 samples per lane. Writes are staged in a pair register and
+use the lane's write slot, and reads use the other slot, so the two never meet
+on an SRAM. A 4:1 SRAM mux and a 2:1 sample select, registered, feed the
+egress.
+
+The free space of the half being written is 1024 - (write index - oldest
+needed). The oldest needed sample is the reader's position in that half (S_k
+while idle, the read pointer while streaming), or 0 while the reader is still
+in the other half. The lane reads the FIFO only while the free space is at
+least 48, so the buffer never overflows and backpressure moves to the FIFO.
+The threshold covers the samples in flight. Every FIFO word gives at most one
+output and words are read at most every other cycle. With a path of up to 92
+cycles from the read strobe to the write index, 48 covers the 46 words read
+before, the word being read and one sample by which the registered compare can
+be stale. The lane's path (FIFO read, decimator, about 10 Farrow cycles, pair
+register) is well inside 92 cycles.
+
+A reader idle at S_k holds the writer to S_k + 976, and its window starts at
+S_k + cp_k - off_k. Any cp up to 512 leaves 464 samples of margin. A cp above
+975 would stall the lane with its window start never written.
+
+Egress
+------
+
+``fft_valid``, ``fft_symbol`` and ``fft_data`` come straight from 34 flops per
+lane at the east edge. The output flops load when ``fft_ready`` is high or
+``fft_valid`` is low, so an engine that waits for valid before raising ready
+still gets its first sample (second review, case 2). ``fft_ready`` reaches the
+load enables through one small buffer tree, so a sample shown in a cycle in
+which ready is high is taken in that cycle and never lost (design review, DR1).
+A registered copy of the same load term stops the two-entry skid buffer behind
+the flops, which absorbs the samples already on their way when ready falls.
+When the skid buffer is full the reader stalls. The egress of a disabled lane
+is emptied and shows ``fft_valid`` low.
+
+Register port
+-------------
+
+``dfe_cfg_port`` runs on cfg_clk and hands each transfer to ``dfe_registers``
+on core_clk by a level request and acknowledge, each crossing a two-stage
+synchronizer. Address, write flag and data are held stable by the host and
+qualified by the synchronized request. The core side holds the read data until
+the request falls, and ``cfg_ack`` falls only after the inner handshake has
+returned to zero. The protocol, its timing and the register map are in the
+Interface notes.
+
+Slot-edge numerology switch
+---------------------------
+
+Software requests a numerology in CONTROL, and the entry's fields are copied
+when the request is accepted. The sequencer chooses a target slot, 1 + the
+highest writer slot number among the enabled lanes, and does so only when
+every enabled lane's reader is in the half that its writer writes. At most one
+switch is therefore in flight. The target must reach every lane before its
+writer's tick that ends slot target - 1, so the sequencer counts a tick in the
+current cycle as already taken.
+
+At the tick that ends slot target - 1, each lane's writer
+
+* keeps tau = tau_last + step_old for the first sample of the new slot, and
+  uses the new step for every later increment,
+* selects the new decimation codes for later inputs,
+* writes out a partial last word of the old half, and writes the new slot into
+  the other half from index 0.
+
+The reader finishes the old slot from the old half, which keeps its tail while
+the new spacing fills the other half. After window 13 of the old slot it moves
+to index 0 of the other half with the entry that half was written with. While
+the reader is behind, the writer can put 976 samples of the new slot into the
+new half. STATUS gives the readers' numerology and whether a switch is
+pending.
+
+Timing-offset carry
+-------------------
+
+The fractional timing offset is carried in tau, in deframer time, and it is
+never recomputed. At a numerology switch the grid continues from the last
+old output by the old step. At a mode switch nothing in the data path changes.
+The timestamps count dfr_clk, which does not pause, and a decimation change
+moves the centre-tap times with it. The architecture plan (Rates and pipeline)
+adds a table of group delays to the carried phase at a switch instead. We
+dropped the table because that correction has the wrong sign and is not
+rescaled when the sample period changes (design review, DR2, and second
+review, case 1).
+
+The requirement asks for timing continuous to 1/64 sample across a mode switch
+under traffic. The error budget of each output position, in samples of the
+output rate, is:
+
+* mu truncation, less than 2^-16 of a post-decimation period, which is at most
+  one output period
+* step rounding, at most 2^-25 dfr periods per output. Over the 40,000-cycle
+  run (28.4 us in W, about 13,940 outputs at 491.52 Msps) this adds up to
+  4.2 x 10^-4 dfr periods, 3.2 x 10^-4 output samples
+* no term at the switch itself
+
+Both are far below 1/64 (0.0156). The interpolation error of the kernel on the
+test signal comes on top and depends on its frequency. The mode-switch and
+numerology-switch runs compare output positions with an analytic input signal,
+not with the model's formula, because a model written from the same rule would
+agree with a wrong RTL.
+
+A slot of the reset table lasts 61,408 samples, at least 176,000 pll_a cycles
+at 491.52 Msps, so it does not fit in the 40,000-cycle netlist run. That run
+loads a short frame (small fft_log2 and cp) into the entry it uses, so that the
+W to N and N to W switches and their slot edges fall inside it.
+
+Timing advance
+--------------
+
+``fft_ta_valid`` and ``fft_ta_data`` are registered at the pins, and the
+offset register takes the word in the next cycle. The offset is 0 after
+``rst_core_n`` and persists until the next word. The start decision of a
+window reads the offset register, applies the clamp of its own symbol, and
+broadcasts the result with the start, so one word moves the same window in
+every lane.
+
+A word must move a window when it arrives at least 7 core cycles before the
+cycle in which that window's first sample is on the port, ready high. With the
+word at the pins in cycle c and the first sample on the port in cycle f:
+
+* pin register and offset register, at most 2 cycles, so the word is in the
+  offset register from c + 2
+* start decision to first sample on the port, at most 4 cycles, so the
+  decision is in cycle f - 4 or later
+
+A word is taken whenever f - 4 >= c + 2, that is f >= c + 6. The target
+f >= c + 7 leaves one cycle of margin. Of several words, the latest one in the
+offset register at the decision counts.
+
+Clocks, clock mux and mode switch
+---------------------------------
+
+=========== ============== =============== ============== =========================
+Clock       Source         Frequency       Period         Domain
+=========== ============== =============== ============== =========================
+pll_a       ``clk_pll_a``  1.41 GHz        709 ps         mode W core
+pll_b       ``clk_pll_b``  737.28 MHz      1356 ps        mode N core
+core_clk    mux output     pll_a or pll_b  709 / 1356 ps  lanes, sequencer, registers
+dfr_clk     ``clk_dfr``    640 MHz         1562.5 ps      FIFO write sides
+cfg_clk     ``clk_cfg``    200 MHz         5 ns           register port
+scan_clk    ``clk_scan``   100 MHz         10 ns          scan shift
+=========== ============== =============== ============== =========================
+
+pll_a, pll_b, dfr_clk and cfg_clk are mutually asynchronous. dfr_clk and
+cfg_clk each pass a ``dfe_test_clock_mux`` that selects scan_clk under
+``test_mode``.
+
+``dfe_clock_mux`` has three legs, for pll_a, pll_b and scan_clk. Each leg is a
+``dfe_clock_gate`` whose enable comes from a two-stage synchronizer in the
+leg's own clock, and one OR gate merges the legs. Leg x enables only when it
+is wanted and both other legs' enables are seen low through two-stage
+synchronizers in clock x:
+
+* want_s = test_mode
+* want_a = !test_mode & select_a
+* want_b = !test_mode & !select_a
+
+A clock gate passes only whole pulses and a leg opens only after the others
+are seen closed, so the shortest core_clk pulse is a whole high phase of
+pll_a, half its period. The leg flops and their synchronizers are cleared
+asynchronously by ``rst_core_n`` and are not scanned, because a leg whose PLL
+is stopped cannot be cleared synchronously (design review, DR4).
+
+A switch changes select_a at a core_clk edge. The old leg's synchronizer
+closes it after two cycles of the old clock, and the new leg sees it closed and
+gives its first edge two to three cycles of the new clock later. The pause
+from the last old edge to the first new one is 2.7 to 4.1 ns for W to N and
+1.4 to 2.1 ns for N to W. ``clk_core_out`` pauses with it.
+
+select_a is a core_clk flop in the sequencer that ``rst_core_n`` clears
+asynchronously to 0, so the block always starts on pll_b (design review, DR3).
+Mode requests come from CONTROL:
+
+* N to W: select_a goes to 1 at the next reader slot edge (the common start of
+  window 0 of a slot).
+* W to N: select_a goes to 0 at the first reader slot edge at which the last
+  sample read by every enabled lane was spaced 2, that is, once the deframer
+  runs at 320 Msps.
+
+The core is therefore on pll_a whenever 640 Msps arrives, provided software
+moves the deframer to 640 Msps only after STATUS shows mode W (Interface
+notes, Mode switch sequence). A request for W while PLL A is stopped stops
+core_clk until ``rst_core_n``. With no lane enabled there is no slot edge, and a
+mode request waits.
+
+``clk_core_out`` is the core_clk root (the mux output through one buffer) on
+the east edge, so that the FFT engine runs on the edges that launch and capture
+the FFT port, across a switch too (design review, DR8). It must be balanced
+with the FFT port flops, and their offset must be limited in every mode and
+corner, because the FFT engine times the port against ``clk_core_out`` and not
+against the inner tree (second review, case 4). In the hand-off timing model
+the ``fft_`` delays are referred to ``clk_core_out``. The limit is set with
+the clock tree and is checked after it, and neither exists yet.
+
+Sign-off uses three modes on the one routed database:
+
+===== ======================================== ================================= ============
+Mode  Clocks                                   Case analysis                     Core period
+===== ======================================== ================================= ============
+w     all but scan_clk, core_clk from pll_a    test_mode 0, scan_en 0, legs a    709 ps
+n     all but scan_clk, core_clk from pll_b    test_mode 0, scan_en 0, legs b    1356 ps
+shift scan_clk, pll_a and pll_b for the legs   test_mode 1, scan_en 1            10 ns
+===== ======================================== ================================= ============
+
+Setup uncertainty is 3 % of each period and hold uncertainty 8 ps, with 5 %
+OCV on cells and nets. Setup is checked at SS (0.63 V, 100 C) and hold also at
+FF. The crossings are the FIFO pointers, the register-port handshake, the mux
+select and leg enables (including leg to leg) and the resets. Each is bounded
+by ``set_max_delay -ignore_clock_latency`` at one period of the faster clock
+with ``set_false_path -hold``, and no clock group is asynchronous.
+
+Resets
+------
+
+There are three asynchronous active-low resets, one per external domain. Each
+is asserted asynchronously and released through a two-stage
+``dfe_reset_sync`` in its domain, whose output is forced released under
+``test_mode``. All other flops use a synchronous reset or none, because the
+ASAP7 scan flop has no asynchronous reset.
+
+=============== ================================================ =====================================================
+Reset alone     Clears                                           Effect on the rest
+=============== ================================================ =====================================================
+``rst_core_n``  core_clk domain, mux legs, select_a, FIFO read   core_clk and ``clk_core_out`` stop for the pulse, then
+                sides                                            restart on pll_b. Every FIFO is flushed. Offered
+                                                                 samples are dropped and counted. The register port
+                                                                 does not acknowledge. Lanes restart on entry 0.
+``rst_dfr_n``   FIFO write sides, timestamp counter, drop        Every FIFO is flushed, and offered samples are dropped
+                counters (DROP reads 0)                          uncounted. The timestamps restart, so the lanes
+                                                                 restart while the core sees the deframer side in
+                                                                 reset, and the common grid is built anew.
+``rst_cfg_n``   register port, cfg_clk side                      The core clock, mode, registers and lanes are
+                                                                 untouched. A transfer in flight is dropped.
+=============== ================================================ =====================================================
+
+A FIFO is flushed as a whole while either side is in reset, and each side sees
+the other's reset through a two-stage synchronizer. While the write side sees
+the read side in reset it drops and counts offered samples. After
+``rst_dfr_n`` the read side leaves its flush before the first new word can
+reach it, because the reset and the write pointer cross through synchronizers
+of equal depth and the first write comes at least one dfr_clk cycle after the
+release.
+
+No port accepts a transfer while the logic behind it is in reset:
+
+* the deframer port writes only while the write side is running and sees the
+  read side out of reset,
+* the FFT port shows ``fft_valid`` low from the first core_clk edge after the
+  release, and ignores ``fft_ready`` and timing-advance words while the core is
+  in reset,
+* the register port does not acknowledge while either the cfg_clk side or the
+  core_clk side is in reset. A request that is still high is served after both
+  are released, and a write may then be carried out twice.
+
+Because the mux legs are cleared, core_clk gives no new edge while
+``rst_core_n`` is low. The core domain then sees exactly two clocked reset edges after the
+release, and a lane whose enable was off before the reset sees only the second
+(its clock gate opens after the enable is reset on). Every core flop must
+therefore take its reset in one edge.
+
+The minimum assertion length of each reset is two cycles of the slowest clock
+that must see it through a synchronizer, doubled as margin for the sampling
+phase and a clock pause:
+
+=============== ======================================= ============== ==========
+Reset           Seen by                                 Two cycles     Minimum
+=============== ======================================= ============== ==========
+``rst_core_n``  dfr_clk (FIFO), cfg_clk (register port) 2 x 5 ns       20 ns
+``rst_dfr_n``   dfr_clk, core_clk (FIFO read sides)     2 x 1.5625 ns  10 ns
+``rst_cfg_n``   cfg_clk                                 2 x 5 ns       20 ns
+=============== ======================================= ============== ==========
+
+For ``rst_dfr_n`` the doubled figure (6.25 ns) is rounded up to 10 ns, which
+also leaves the read side two pll_b edges after a mode-switch pause
+(10 - 4.1 = 5.9 ns, more than 2 x 1.356 ns). The lengths hold with every clock
+that must see the reset running. The mux legs and the reset synchronizers are
+cleared asynchronously and need no clock. Resets may be asserted and released
+in any order.
+
+Pipeline and latencies
+----------------------
+
+====================================== ===========================================
+Path                                   Latency
+====================================== ===========================================
+FIFO write to word visible to the lane two to three core cycles (Gray pointer)
+FIFO read enable to data               1 core cycle
+Decimator                              fixed, equal for all three paths
+Farrow decision to output              about 10 core cycles
+FIFO read to aligner write index       at most 92 core cycles (credit threshold)
+SRAM read to bank-select register      1 core cycle
+Window start decision to port          at most 4 core cycles
+Timing-advance pins to offset register at most 2 core cycles
+====================================== ===========================================
+
+Floorplan
+---------
+
+The die is a 1.5:1 rectangle, taller than wide, so that the long west and
+east edges carry the two streaming ports and the lanes stack north to south.
+The plan's estimate starts from 62 % utilization. About 12,700 um2 of
+standard cells (20,000 scan flops at 0.36 um2, 60,000 other cells at 0.09 um2)
+and 12,172 um2 of macros (16 x 16.72 x 42.0 plus 4 x 8.36 x 28.0) give a core
+of about 40,100 um2, or 164 um wide by 246 um tall. The outline itself is
+derived from the measured netlist in the Implementation notes.
+
+* A band of about 14 um along the south edge holds the register port,
+  registers, sequencer, clock mux and reset synchronizers, beside their pins.
+* Above it are four lane stripes of (246 - 14) / 4 = 58 um, lane 0 at the
+  north, each taller than an SRAM (42 um) with its halo.
+* In a stripe the data flows west to east. The register file sits flush with
+  the west edge beside the deframer pins, the decimator and Farrow fill the
+  middle, and the four SRAMs stand in one row near the east edge.
+* The SRAMs form two facing pairs (one mirrored), each opening onto one
+  channel of at least 14 um for the aligner's address, data and hold buffers.
+  The row is 4 x 16.72 + 2 x 14 = 94.9 um of the 164 um width. The backs of the
+  pairs abut, or the gap is a placement blockage, because rows shorter than
+  14 um beside a macro get no taps.
+* The egress flops sit against the east edge beside their pins.
+* Macros are not rotated (pins on M4), sit on the placement grid and keep a
+  halo.
+
+With four lanes the west edge carries 196 pins, the east edge 158 (the FFT
+port, the timing-advance word at its middle and ``clk_core_out``) and the
+south edge 109.
+
+Signals route on M1 to M7. On ASAP7 odd layers run vertically, so the power
+grid uses the rails and straps on M5, M6, M7, M8 and M9, with the supply pins
+on M9. The M7 straps take a stated share of the M7 tracks and join M6 to M8
+(design review, DR10), the SRAM supply pins on M4 are crossed by M5 straps, and
+via arrays use the cut pitch of the kit's spacing rules. Static IR drop must
+stay within 3 % per rail at SS, with 3 mW per SRAM and 2 mW per register file.
+
+Clock tree
+----------
+
+The core tree has about 19,000 flop sinks and 20 macro clock pins. Skew must
+stay within 60 ps per clock per mode and insertion delay within 380 ps from the
+pin at SS, mux included. The farthest sink is about 330 um of wire from the
+clock pins, so the insertion delay is budgeted by stage: pin to mux 40 ps, mux
+80 ps, trunk 120 ps, clock gate and branch 80 ps, leaves 60 ps. The mux sits
+at the centre of the south band and drives an M7 trunk up the middle of the die
+to a balanced tree over the stripes, with the root nets on a double-width,
+double-spacing rule. Clock buffers, gates and the mux may use SLVT cells.
+There is one clock-gate level on any branch. The lane and aligner gates head
+their branches, and their test enable is ``scan_en``.
+
+The dfr_clk tree runs up the west edge to the register files and write sides,
+and the cfg_clk tree stays in the south band. Under scan_clk all three trees
+must arrive within the hold margin of each other, so that shift needs no hold
+buffers between domains.
+
+Test
+----
+
+Full scan uses eight balanced chains of about 2,500 flops, stitched by location
+over the whole core, so there are eight chains for any lane count (design
+review, DR11). A chain that crosses clock domains gets a lockup latch, and no
+chain ends on the first stage of a synchronizer. The unscanned flops are the
+reset synchronizers, the mux legs and their synchronizers. The scan ports are
+in the RTL with ``scan_out`` tied low until stitching.
+
+Timing-critical paths
+---------------------
+
+Four paths set the floorplan and the pipeline at 709 ps:
+
+* SRAM read to the bank-select register, with 240 ps of derated clock-to-output
+  and the 4:1 and 2:1 select placed in the channel beside the SRAM pins.
+* ``fft_ready`` to the load enables and the FFT outputs, with 35 % of the
+  period (248 ps) inside the block, so the egress flops sit at the east edge.
+* The phase accumulator loop, a 32-bit prefix adder and reload mux in one
+  cycle.
+* The Horner multiply-add, two stages per step.
+
+Both macros have typical-only Liberty views, derated by 10 % in sign-off, so
+every figure that rests on them is an estimate. The SRAM has 218 ps
+clock-to-output (240 ps derated) and 50 ps setup and hold on every input.
