@@ -1,0 +1,67 @@
+// Glitch-free three-leg core clock switch of pll_a, pll_b and the scan clock.
+module dfe_clock_mux (
+  input  logic clock_a,
+  input  logic clock_b,
+  input  logic clock_scan,
+  input  logic select_a,
+  input  logic test_mode,
+  input  logic reset_n,
+  output logic core_clock
+);
+
+  logic [2:0] leg_clock;
+  logic [2:0] leg_wanted;
+  logic [2:0] leg_enable;
+  logic [2:0] leg_gated;
+
+  // LEG ORDER: 0 = pll_a, 1 = pll_b, 2 = scan
+  assign leg_clock = {clock_scan, clock_b, clock_a};
+  assign leg_wanted[0] = !test_mode & select_a;
+  assign leg_wanted[1] = !test_mode & !select_a;
+  assign leg_wanted[2] = test_mode;
+
+  for (genvar leg = 0; leg < 3; leg++) begin : g_leg
+    logic [1:0] others_enabled;
+    logic       request;
+
+    // Leg flops are cleared asynchronously because a stopped PLL cannot clock a synchronous reset.
+    dfe_sync #(
+      .WIDTH      (2),
+      .ASYNC_CLEAR(1'b1)
+    ) u_others (
+      .clock   (leg_clock[leg]),
+      .clear_n (reset_n),
+      .data_in ({leg_enable[(leg + 2) % 3], leg_enable[(leg + 1) % 3]}),
+      .data_out(others_enabled)
+    );
+
+    assign request = leg_wanted[leg] & !others_enabled[0] & !others_enabled[1];
+
+    dfe_sync #(
+      .WIDTH      (1),
+      .ASYNC_CLEAR(1'b1)
+    ) u_enable (
+      .clock   (leg_clock[leg]),
+      .clear_n (reset_n),
+      .data_in (request),
+      .data_out(leg_enable[leg])
+    );
+
+    // The test pin stays low so that scan shift never opens a second leg.
+    dfe_clock_gate u_gate (
+      .clock      (leg_clock[leg]),
+      .enable     (leg_enable[leg]),
+      .test_enable(1'b0),
+      .gated_clock(leg_gated[leg])
+    );
+  end
+
+  // MERGE
+  dfe_clock_or u_merge (
+    .clock_a  (leg_gated[0]),
+    .clock_b  (leg_gated[1]),
+    .clock_c  (leg_gated[2]),
+    .clock_out(core_clock)
+  );
+
+endmodule

@@ -1,0 +1,331 @@
+// Two cascaded half-band decimators with the decimation path select.
+module dfe_halfband (
+  input  logic               clk,
+  input  logic               rst,
+  input  logic               in_valid,
+  input  logic signed [23:0] in_i,
+  input  logic signed [23:0] in_q,
+  input  logic        [15:0] in_time,
+  input  logic         [1:0] in_dec,
+  output logic               in_produces,
+  output logic               out_valid,
+  output logic signed [23:0] out_i,
+  output logic signed [23:0] out_q,
+  output logic        [15:0] out_time
+);
+
+  // Inputs are registered first. Schedule, in cycles after the registered sample: stage-one pre-add
+  // of I in 1 and of Q in 2, stage-one result of I in 3 and of Q in 4, stage-two pre-add of I in 4
+  // and of Q in 5, stage-two result of I in 6 and of Q in 7. Every path loads out_i and out_time in
+  // cycle 6 and out_q in cycle 7, so the latency from in_valid to out_valid is 9 cycles for all of
+  // them. Inputs are at least 2 cycles apart.
+  localparam int LAST = 7;
+
+  localparam logic [1:0] PATH_DIRECT = 2'd0;
+  localparam logic [1:0] PATH_HALF = 2'd1;
+  localparam logic [1:0] PATH_QUARTER = 2'd2;
+
+  // FILTER ARITHMETIC
+
+  // 3*(x0+x10) - 25*(x2+x8) + 150*(x4+x6) + 256*x5 + 256, the rounding term for the shift by 9
+  function automatic logic signed [33:0] shift_add(input logic signed [24:0] outer,
+                                                    input logic signed [24:0] middle,
+                                                    input logic signed [24:0] inner,
+                                                    input logic signed [23:0] centre);
+    logic signed [33:0] outer_wide;
+    logic signed [33:0] middle_wide;
+    logic signed [33:0] inner_wide;
+    logic signed [33:0] centre_wide;
+    outer_wide = 34'(outer);
+    middle_wide = 34'(middle);
+    inner_wide = 34'(inner);
+    centre_wide = 34'(centre);
+    return outer_wide + (outer_wide <<< 1)
+         - (middle_wide <<< 4) - (middle_wide <<< 3) - middle_wide
+         + (inner_wide <<< 7) + (inner_wide <<< 4) + (inner_wide <<< 2) + (inner_wide <<< 1)
+         + (centre_wide <<< 8) + 34'sd256;
+  endfunction
+
+  function automatic logic signed [23:0] saturate(input logic signed [24:0] value);
+    if (value > 25'sd8388607) begin
+      return 24'sh7fffff;
+    end else if (value < -25'sd8388608) begin
+      return 24'sh800000;
+    end
+    return value[23:0];
+  endfunction
+
+  // STAGE COUNTERS
+
+  // Sample counts run 0, 1, ... 7 and then alternate between 6 and 7, so that bit 0 is the parity
+  // and a count of 5 or more stays visible.
+  logic [2:0] input_count;
+  logic [2:0] half_count;
+  logic       input_real;
+  logic       makes_half;
+  logic       makes_quarter;
+  logic [1:0] path;
+
+  always_comb begin
+    input_real = input_count >= 3'd5;
+    makes_half = input_real & input_count[0];
+    makes_quarter = makes_half & (half_count >= 3'd5) & half_count[0];
+    path = (in_dec == 2'd0) ? PATH_DIRECT : (in_dec == 2'd1) ? PATH_HALF : PATH_QUARTER;
+    case (path)
+      PATH_DIRECT: in_produces = in_valid & input_real;
+      PATH_HALF: in_produces = in_valid & makes_half;
+      default: in_produces = in_valid & makes_quarter;
+    endcase
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      input_count <= '0;
+      half_count <= '0;
+    end else if (in_valid) begin
+      input_count <= (input_count == 3'd7) ? 3'd6 : input_count + 3'd1;
+      if (makes_half) begin
+        half_count <= (half_count == 3'd7) ? 3'd6 : half_count + 3'd1;
+      end
+    end
+  end
+
+  // INPUT REGISTER
+
+  logic               sample_valid;
+  logic               sample_half;
+  logic               sample_output;
+  logic         [1:0] sample_path;
+  logic signed [23:0] sample_i;
+  logic signed [23:0] sample_q;
+  logic        [15:0] sample_time;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      sample_valid <= 1'b0;
+      sample_half <= 1'b0;
+      sample_output <= 1'b0;
+    end else begin
+      sample_valid <= in_valid;
+      sample_half <= in_valid & makes_half;
+      sample_output <= in_produces;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    sample_path <= path;
+    sample_i <= in_i;
+    sample_q <= in_q;
+    sample_time <= in_time;
+  end
+
+  // SCHEDULE
+
+  logic [LAST-2:1] slot;         // sample cycle was this many cycles ago
+  logic [4:1]      slot_half;    // and that input makes a stage-one result
+  logic [LAST:1]   slot_output;  // and that input produces an output
+  logic [1:0]    slot_path [LAST:1];
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      slot <= '0;
+      slot_half <= '0;
+      slot_output <= '0;
+    end else begin
+      slot <= {slot[LAST-3:1], sample_valid};
+      slot_half <= {slot_half[3:1], sample_half};
+      slot_output <= {slot_output[LAST-1:1], sample_output};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    slot_path[1] <= sample_path;
+    for (int k = 2; k <= LAST; k++) begin
+      slot_path[k] <= slot_path[k-1];
+    end
+  end
+
+  // Taps move on with every later sample, so a delayed read of a tap line picks the tap that the
+  // sample has reached by then. Only the slots that can hold a later sample, with inputs at least
+  // 2 cycles apart, are counted.
+  logic       moved_half;
+  logic [1:0] moved_output_i;
+  logic [1:0] moved_output_q;
+
+  always_comb begin
+    moved_half = slot[1];
+    moved_output_i = 2'(slot[1]) + 2'(slot[2]) + 2'(slot[3]) + 2'(slot[4]);
+    moved_output_q = moved_output_i + 2'(slot[5]);
+  end
+
+  // STAGE ONE TAPS
+
+  logic signed [23:0] first_i [11];
+  logic signed [23:0] first_q [11];
+  logic        [15:0] first_time [8];
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      for (int k = 0; k < 11; k++) begin
+        first_i[k] <= '0;
+        first_q[k] <= '0;
+      end
+    end else if (sample_valid) begin
+      first_i[0] <= sample_i;
+      first_q[0] <= sample_q;
+      for (int k = 1; k < 11; k++) begin
+        first_i[k] <= first_i[k-1];
+        first_q[k] <= first_q[k-1];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (sample_valid) begin
+      first_time[0] <= sample_time;
+      for (int k = 1; k < 8; k++) begin
+        first_time[k] <= first_time[k-1];
+      end
+    end
+  end
+
+  // STAGE ONE ARITHMETIC
+
+  logic signed [23:0] first_taps [11];
+  logic signed [24:0] first_outer;
+  logic signed [24:0] first_middle;
+  logic signed [24:0] first_inner;
+  logic signed [23:0] first_centre;
+  logic signed [24:0] first_sum;      // filter output before clamping
+  logic signed [23:0] first_result;
+
+  // I in the cycle after the input, Q in the next
+  always_comb begin
+    for (int k = 0; k < 11; k++) begin
+      first_taps[k] = slot[1] ? first_i[k] : first_q[k];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    first_outer <= 25'(first_taps[0]) + 25'(first_taps[10]);
+    first_middle <= 25'(first_taps[2]) + 25'(first_taps[8]);
+    first_inner <= 25'(first_taps[4]) + 25'(first_taps[6]);
+    first_centre <= first_taps[5];
+  end
+
+  always_ff @(posedge clk) begin
+    first_sum <= 25'(shift_add(first_outer, first_middle, first_inner, first_centre) >>> 9);
+  end
+
+  always_comb begin
+    first_result = saturate(first_sum);
+  end
+
+  // STAGE TWO TAPS
+
+  logic signed [23:0] second_i [11];
+  logic signed [23:0] second_q [11];
+  logic        [15:0] second_time [6];
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      for (int k = 0; k < 11; k++) begin
+        second_i[k] <= '0;
+        second_q[k] <= '0;
+      end
+    end else begin
+      if (slot_half[3]) begin
+        second_i[0] <= first_result;
+        for (int k = 1; k < 11; k++) begin
+          second_i[k] <= second_i[k-1];
+        end
+      end
+      if (slot_half[4]) begin
+        second_q[0] <= first_result;
+        for (int k = 1; k < 11; k++) begin
+          second_q[k] <= second_q[k-1];
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (slot_half[3]) begin
+      second_time[0] <= first_time[5 + int'(moved_half)];
+      for (int k = 1; k < 6; k++) begin
+        second_time[k] <= second_time[k-1];
+      end
+    end
+  end
+
+  // STAGE TWO ARITHMETIC
+
+  logic signed [23:0] second_taps [11];
+  logic signed [24:0] second_outer;
+  logic signed [24:0] second_middle;
+  logic signed [24:0] second_inner;
+  logic signed [23:0] second_centre;
+  logic signed [24:0] second_sum;      // filter output before clamping
+  logic signed [23:0] second_result;
+
+  always_comb begin
+    for (int k = 0; k < 11; k++) begin
+      second_taps[k] = slot[4] ? second_i[k] : second_q[k];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    second_outer <= 25'(second_taps[0]) + 25'(second_taps[10]);
+    second_middle <= 25'(second_taps[2]) + 25'(second_taps[8]);
+    second_inner <= 25'(second_taps[4]) + 25'(second_taps[6]);
+    second_centre <= second_taps[5];
+  end
+
+  always_ff @(posedge clk) begin
+    second_sum <= 25'(shift_add(second_outer, second_middle, second_inner, second_centre) >>> 9);
+  end
+
+  always_comb begin
+    second_result = saturate(second_sum);
+  end
+
+  // PATH SELECT
+
+  always_ff @(posedge clk) begin
+    if (slot_output[6]) begin
+      case (slot_path[6])
+        PATH_DIRECT: begin
+          out_i <= first_i[5 + int'(moved_output_i)];
+          out_time <= first_time[moved_output_i[1] ? 7 : 5 + int'(moved_output_i[0])];
+        end
+        PATH_HALF: begin
+          out_i <= second_i[0];
+          out_time <= second_time[0];
+        end
+        default: begin
+          out_i <= second_result;
+          out_time <= second_time[5];
+        end
+      endcase
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (slot_output[7]) begin
+      case (slot_path[7])
+        PATH_DIRECT: out_q <= first_q[5 + int'(moved_output_q)];
+        PATH_HALF: out_q <= second_q[0];
+        default: out_q <= second_result;
+      endcase
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      out_valid <= 1'b0;
+    end else begin
+      out_valid <= slot_output[7];
+    end
+  end
+
+endmodule
