@@ -1,0 +1,85 @@
+include tools/tools.mk
+
+export PLATFORM_DIR ?= /opt/orfs/flow/platforms/asap7
+export THREADS ?= 8
+export LANES ?= 4
+
+SYNTH_DIR := build/synth
+LAYOUT_DIR := build/layout
+NETLIST := $(SYNTH_DIR)/marshfield_dfe.v
+RTL := $(filter-out rtl/%_tb.sv,$(wildcard rtl/*.sv))
+CONSTRAINTS := $(wildcard constraints/*.sdc)
+FLOW_COMMON := flow/common.tcl flow/settings.tcl
+
+PNR_RUN = FLOW_BUILD=$(LAYOUT_DIR) NETLIST=$(NETLIST) $(PNR)
+
+.PHONY: synth floorplan pdn scan place cts_trial early-def check_floorplan check_floorplan_cases picture clean
+
+# BUILD FOLDER
+# A working copy may hold build/ as a link to a cache folder; a fresh clone gets a plain one.
+build:
+	mkdir -p build
+
+# SYNTHESIS
+synth: $(NETLIST)
+$(NETLIST): tools/synth.tcl $(RTL) $(CONSTRAINTS) | build
+	mkdir -p $(SYNTH_DIR)
+	SYNTH_OUT=$(SYNTH_DIR) RTL_FILES="$(RTL)" SYNTH_SDC=constraints/flow.sdc \
+	    SYNTH_LEAK_PRICE=$(SYNTH_LEAK_PRICE) $(SYNTH) > $(SYNTH_DIR)/synth.log 2>&1 \
+	    || (tail -20 $(SYNTH_DIR)/synth.log; exit 1)
+	grep "FLOW-040" $(SYNTH_DIR)/synth.log
+
+# LAYOUT STAGES
+floorplan: $(LAYOUT_DIR)/floorplan.odb
+$(LAYOUT_DIR)/floorplan.odb: flow/floorplan.tcl $(FLOW_COMMON) $(NETLIST) $(CONSTRAINTS)
+	mkdir -p $(LAYOUT_DIR)
+	$(PNR_RUN) flow/floorplan.tcl > $(LAYOUT_DIR)/floorplan.log 2>&1 || (tail -20 $(LAYOUT_DIR)/floorplan.log; exit 1)
+
+pdn: $(LAYOUT_DIR)/pdn.odb
+$(LAYOUT_DIR)/pdn.odb: flow/pdn.tcl $(FLOW_COMMON) $(LAYOUT_DIR)/floorplan.odb
+	$(PNR_RUN) flow/pdn.tcl > $(LAYOUT_DIR)/pdn.log 2>&1 || (tail -20 $(LAYOUT_DIR)/pdn.log; exit 1)
+
+scan: $(LAYOUT_DIR)/scan.odb
+$(LAYOUT_DIR)/scan.odb: flow/scan.tcl $(FLOW_COMMON) $(LAYOUT_DIR)/pdn.odb
+	$(PNR_RUN) flow/scan.tcl > $(LAYOUT_DIR)/scan.log 2>&1 || (tail -20 $(LAYOUT_DIR)/scan.log; exit 1)
+
+place: $(LAYOUT_DIR)/placed.odb
+$(LAYOUT_DIR)/placed.odb: flow/place.tcl flow/report_timing.tcl $(FLOW_COMMON) $(LAYOUT_DIR)/scan.odb
+	$(PNR_RUN) flow/place.tcl > $(LAYOUT_DIR)/place.log 2>&1 || (tail -20 $(LAYOUT_DIR)/place.log; exit 1)
+	STAGE=placed MODE=w $(PNR_RUN) flow/report_timing.tcl > $(LAYOUT_DIR)/placed_w.log 2>&1
+	cat $(LAYOUT_DIR)/placed_w.summary
+
+cts_trial: $(LAYOUT_DIR)/cts_trial.odb
+$(LAYOUT_DIR)/cts_trial.odb: flow/cts_trial.tcl flow/report_timing.tcl $(FLOW_COMMON) $(LAYOUT_DIR)/placed.odb
+	$(PNR_RUN) flow/cts_trial.tcl > $(LAYOUT_DIR)/cts_trial.log 2>&1 || (tail -20 $(LAYOUT_DIR)/cts_trial.log; exit 1)
+	cat $(LAYOUT_DIR)/cts_trial_latency.rpt
+
+# The early sign-off run reads the placed DEF, written from the saved database.
+early-def: $(LAYOUT_DIR)/marshfield_dfe.placed.def
+$(LAYOUT_DIR)/marshfield_dfe.placed.def: flow/write_def.tcl $(LAYOUT_DIR)/placed.odb
+	STAGE=placed DEF=$@ $(PNR_RUN) flow/write_def.tcl > $(LAYOUT_DIR)/early_def.log 2>&1 || (tail -20 $(LAYOUT_DIR)/early_def.log; exit 1)
+
+# CHECKS
+check_floorplan: $(LAYOUT_DIR)/placed.odb
+	$(PNR_RUN) scripts/check_floorplan.tcl
+
+# Each case edits the placed design in the check's own session and must be refused by
+# the check itself. A case that passes, or a session that stops without a finding, fails.
+check_floorplan_cases: $(LAYOUT_DIR)/placed.odb
+	@for case in tests/cases/*.tcl; do \
+	    log=$(LAYOUT_DIR)/check_$$(basename $$case .tcl).log; \
+	    if CHECK_CASE=$$case $(PNR_RUN) scripts/check_floorplan.tcl > $$log 2>&1; then \
+	        echo "FAIL $$case passed the check"; exit 1; \
+	    elif ! grep -q "^CHECK FAILED" $$log; then \
+	        echo "FAIL $$case stopped the check without a finding"; tail -5 $$log; exit 1; \
+	    else \
+	        grep "^CHECK FAIL " $$log | head -3; echo "refused $$case"; \
+	    fi; \
+	done
+
+picture: $(LAYOUT_DIR)/placed.png
+$(LAYOUT_DIR)/placed.png: scripts/picture.tcl $(LAYOUT_DIR)/placed.odb
+	DEF=$(LAYOUT_DIR)/placed.def PICTURE=$@ $(PICTURE) scripts/picture.tcl > $(LAYOUT_DIR)/picture.log 2>&1
+
+clean:
+	rm -rf $(SYNTH_DIR) $(LAYOUT_DIR)

@@ -1,0 +1,36 @@
+source [file dirname [info script]]/common.tcl
+read_stage scan
+set_dont_use $dont_use_cells
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
+# PORT BUFFERS
+# Ports under case analysis are skipped by buffer_ports, but test_mode does switch.
+buffer_ports -inputs -outputs -buffer_cell $port_buffer
+foreach port [get_ports -filter "direction == input" test_mode] {
+    insert_buffer -buffer_cell $port_buffer -net [get_nets -of_objects $port]
+}
+
+# The forwarded clock leaves the root of the core tree through one buffer of its own.
+insert_buffer -buffer_cell $clock_out_buffer -load_pins [get_ports clk_core_out] -buffer_name clock_out
+
+# GLOBAL PLACEMENT
+global_placement -timing_driven -density $place_density
+
+# REPAIR AND LEGALIZATION
+estimate_parasitics -placement
+repair_design
+detailed_placement
+repair_timing -setup -setup_margin $setup_margin
+detailed_placement
+check_placement -verbose
+
+# REPORT
+estimate_parasitics -placement
+report_design_area
+report_worst_slack -max
+report_tns
+write_stage placed
+
+# CONGESTION
+# A trial global route, not kept, gives the overflow and the congestion map.
+global_route -allow_congestion -verbose -congestion_report_file $build/placed_congestion.rpt

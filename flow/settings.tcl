@@ -1,0 +1,48 @@
+# LIBRARIES
+set platform $::env(PLATFORM_DIR)
+set vt_flavors {R L SL}
+set macro_cells {fakeram_256x64 fakeregfile_64x64}
+set dont_use_cells {*DFFHQx4* *DFFLQx4* *x1p*_ASAP7* *xp*_ASAP7*}
+
+# FLOORPLAN
+set start_utilization 0.62
+set aspect 1.5                        ;# height over width
+set core_margin 2.16                  ;# die edge to core, 8 rows
+set south_band 14.04                  ;# shared logic band, 52 rows
+set macro_halo 1.08                   ;# rows are cut this far around every macro
+set sram_channel 16.2                 ;# between facing SRAMs, 14 um of rows inside the halos
+set egress_column 16.2                ;# east of the last SRAM, 14 um of rows inside the halo
+set tap_cell TAPCELL_ASAP7_75t_R
+set tap_distance 25
+set pin_layer_side M4                 ;# west and east edges
+set pin_layer_bottom M5               ;# south edge
+set signal_layers M2-M7
+set clock_layers M4-M7
+
+# POWER GRID
+set rail_width 0.018
+set m5_strap {width 0.12 spacing 0.072 pitch 5.4 offset 0.3}
+set m6_strap {width 0.288 spacing 0.096 pitch 5.4 offset 0.513}
+set m7_strap {width 0.544 spacing 0.16 pitch 11.264 offset 1.0}
+set m8_strap {width 1.6 spacing 1.0 pitch 8.0 offset 1.0}
+set m9_strap {width 1.6 spacing 1.0 pitch 8.0 offset 1.0}
+set macro_m5_strap {width 0.12 spacing 0.072 pitch 2.16 offset 0.5}
+set cut_pitch_m6_m7 0.078
+set cut_pitch_m7_m8 0.078
+set cut_pitch_m8_m9 0.114
+
+# SCAN
+set scan_swap {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3}
+set scan_exclude {u_clock_mux.* u_core_reset_sync.* u_dfr_reset_sync.* u_cfg_reset_sync.*}
+set scan_enable_port scan_en
+
+# PLACEMENT
+set place_density 0.70
+set port_buffer BUFx4_ASAP7_75t_R
+set clock_out_buffer BUFx8_ASAP7_75t_SL
+set setup_margin 0
+
+# CLOCK TREE
+set cts_buffers {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
+set cts_root_buffer BUFx16f_ASAP7_75t_SL
+set cts_wire_layer M5

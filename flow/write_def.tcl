@@ -1,0 +1,3 @@
+source [file dirname [info script]]/common.tcl
+read_db $build/$::env(STAGE).odb
+write_def $::env(DEF)
