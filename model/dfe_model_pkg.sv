@@ -1,0 +1,475 @@
+package dfe_model_pkg;
+
+  // TYPES
+
+  typedef struct {
+    bit [31:0] step;
+    int        dec_w;
+    int        dec_n;
+    int        fft_log2;
+    int        cp;
+    int        cp_first;
+  } dfe_entry_t;
+
+  typedef struct {
+    int        i;
+    int        q;
+    bit [15:0] ts;
+  } dfe_word_t;
+
+  typedef struct {
+    int        i;
+    int        q;
+    bit [31:0] tau;
+    int        slot;
+    int        word;        // words read by the lane when it was decided
+    bit        mixed;       // tap line spacing not uniform
+  } dfe_sample_t;
+
+  typedef longint dfe_taps_t [11];
+
+  localparam int SLOT_SYMBOLS = 14;
+
+  // ARITHMETIC HELPERS
+
+  function automatic longint dfe_sat(longint value, int bits);
+    longint high;
+    longint low;
+    high = (longint'(1) <<< (bits - 1)) - 1;
+    low = -(longint'(1) <<< (bits - 1));
+    if (value > high)
+      return high;
+    if (value < low)
+      return low;
+    return value;
+  endfunction
+
+  function automatic longint dfe_asr(longint value, int shift);
+    return value >>> shift;
+  endfunction
+
+  function automatic longint dfe_halfband_fir(dfe_taps_t x);
+    longint acc;
+    acc = 3 * (x[0] + x[10]) - 25 * (x[2] + x[8]) + 150 * (x[4] + x[6]) + 256 * x[5];
+    return dfe_sat(dfe_asr(acc + 256, 9), 24);
+  endfunction
+
+  function automatic int dfe_farrow_eval(longint p0, longint p1, longint p2, longint p3, int mu);
+    longint c3;
+    longint c2;
+    longint c1;
+    longint c0;
+    longint h;
+    longint m;
+    m = longint'(mu);
+    c3 = -p0 + 3 * p1 - 3 * p2 + p3;
+    c2 = 2 * p0 - 5 * p1 + 4 * p2 - p3;
+    c1 = p2 - p0;
+    c0 = 2 * p1;
+    h = c3;
+    h = dfe_asr(h * m + 32768, 16) + c2;
+    h = dfe_asr(h * m + 32768, 16) + c1;
+    h = dfe_asr(h * m + 32768, 16) + c0;
+    return int'(dfe_sat(dfe_asr(h + 256, 9), 16));
+  endfunction
+
+  function automatic int dfe_decim_of(dfe_entry_t entry, bit spaced2);
+    int code;
+    code = spaced2 ? entry.dec_n : entry.dec_w;
+    return (code == 3) ? 2 : code;
+  endfunction
+
+  function automatic int dfe_slot_length(dfe_entry_t entry);
+    int n;
+    n = 1 << entry.fft_log2;
+    return entry.cp_first + n + (SLOT_SYMBOLS - 1) * (entry.cp + n);
+  endfunction
+
+  function automatic int dfe_symbol_cp(dfe_entry_t entry, int symbol);
+    return (symbol == 0) ? entry.cp_first : entry.cp;
+  endfunction
+
+  // Offset actually applied to a window with this CP.
+  function automatic int dfe_clamp_offset(int offset, int cp);
+    int limit;
+    limit = (cp < 16) ? 0 : cp - 16;
+    return (offset > limit) ? limit : offset;
+  endfunction
+
+  // First sample of window w of a run that stays on one entry.
+  function automatic int dfe_window_start(dfe_entry_t entry, int w, int offset);
+    int symbol;
+    int start;
+    symbol = w % SLOT_SYMBOLS;
+    start = (w / SLOT_SYMBOLS) * dfe_slot_length(entry);
+    for (int k = 0; k < symbol; k++)
+      start += dfe_symbol_cp(entry, k) + (1 << entry.fft_log2);
+    return start + dfe_symbol_cp(entry, symbol) - dfe_clamp_offset(offset, dfe_symbol_cp(entry, symbol));
+  endfunction
+
+  // HALF-BAND DECIMATOR
+
+  class dfe_halfband_model;
+    dfe_taps_t x_i;
+    dfe_taps_t x_q;
+    bit [15:0] x_t [11];
+    dfe_taps_t y_i;
+    dfe_taps_t y_q;
+    bit [15:0] y_t [11];
+    int        count;
+    int        y1_count;
+
+    function new();
+      restart();
+    endfunction
+
+    function void restart();
+      for (int k = 0; k < 11; k++) begin
+        x_i[k] = 0;
+        x_q[k] = 0;
+        x_t[k] = 0;
+        y_i[k] = 0;
+        y_q[k] = 0;
+        y_t[k] = 0;
+      end
+      count = 0;
+      y1_count = 0;
+    endfunction
+
+    // Returns 1 when the path selected by dec produces a sample for this input.
+    function bit push(longint in_i, longint in_q, bit [15:0] in_t, int dec,
+                      output longint out_i, output longint out_q, output bit [15:0] out_t);
+      bit produced;
+      longint y1_i;
+      longint y1_q;
+      bit [15:0] y1_t;
+      produced = 0;
+      out_i = 0;
+      out_q = 0;
+      out_t = 0;
+
+      for (int k = 10; k > 0; k--) begin
+        x_i[k] = x_i[k-1];
+        x_q[k] = x_q[k-1];
+        x_t[k] = x_t[k-1];
+      end
+      x_i[0] = in_i;
+      x_q[0] = in_q;
+      x_t[0] = in_t;
+
+      if (dec == 0 && count >= 5) begin
+        out_i = x_i[5];
+        out_q = x_q[5];
+        out_t = x_t[5];
+        produced = 1;
+      end
+
+      if (count % 2 == 1) begin
+        y1_i = dfe_halfband_fir(x_i);
+        y1_q = dfe_halfband_fir(x_q);
+        y1_t = x_t[5];
+        if (dec == 1 && count >= 5) begin
+          out_i = y1_i;
+          out_q = y1_q;
+          out_t = y1_t;
+          produced = 1;
+        end
+        for (int k = 10; k > 0; k--) begin
+          y_i[k] = y_i[k-1];
+          y_q[k] = y_q[k-1];
+          y_t[k] = y_t[k-1];
+        end
+        y_i[0] = y1_i;
+        y_q[0] = y1_q;
+        y_t[0] = y1_t;
+        if (y1_count % 2 == 1) begin
+          if (dec == 2 && y1_count >= 5) begin
+            out_i = dfe_halfband_fir(y_i);
+            out_q = dfe_halfband_fir(y_q);
+            out_t = y_t[5];
+            produced = 1;
+          end
+        end
+        y1_count++;
+      end
+
+      count++;
+      return produced;
+    endfunction
+  endclass
+
+  // LANE: DECIMATOR, FARROW AND WRITER FRAMING
+
+  class dfe_lane_model;
+    dfe_halfband_model halfband;
+    longint    p_i [4];
+    longint    p_q [4];
+    bit [15:0] p_t [4];
+    int        taps;
+    bit [31:0] tau;
+    bit [31:0] step;
+    bit        running;
+    bit        seen;
+    bit [15:0] last_ts;
+    bit        last_spaced2;
+
+    // Framing state of the writer
+    dfe_entry_t slot_entry [$];     // entry of every slot, last one repeats
+    int        dec_lag;             // inputs after the slot-ending decision that still use the old entry
+    int        slot;
+    int        slot_count;
+    int        dec_slot;            // slot whose entry selects the decimation
+    int        lag_left;
+    int        words_used;
+    dfe_sample_t out [$];
+    int        slot_base [$];       // first output index of every slot
+
+    function new();
+      halfband = new();
+      restart();
+    endfunction
+
+    function void restart();
+      halfband.restart();
+      for (int k = 0; k < 4; k++) begin
+        p_i[k] = 0;
+        p_q[k] = 0;
+        p_t[k] = 0;
+      end
+      taps = 0;
+      tau = 0;
+      step = 0;
+      running = 0;
+      slot = 0;
+      slot_count = 0;
+      dec_slot = 0;
+      lag_left = 0;
+      words_used = 0;
+      out.delete();
+      slot_base.delete();
+      slot_base.push_back(0);
+    endfunction
+
+    function dfe_entry_t entry_of(int index);
+      if (index < slot_entry.size())
+        return slot_entry[index];
+      return slot_entry[slot_entry.size() - 1];
+    endfunction
+
+    function bit primed();
+      return taps >= 4;
+    endfunction
+
+    // One Farrow decision on the current tap line.
+    function void decide();
+      int d2;
+      int d1;
+      bit [7:0] gap;
+      int k;
+      int mu;
+      bit [31:0] m;
+      dfe_sample_t sample;
+      dfe_entry_t entry;
+      d2 = int'(tau - {p_t[2][7:0], 24'h0});
+      if (d2 >= 0)
+        return;
+      d1 = int'(tau - {p_t[1][7:0], 24'h0});
+      gap = p_t[2][7:0] - p_t[1][7:0];
+      if (gap <= 1)
+        k = 0;
+      else if (gap <= 3)
+        k = 1;
+      else if (gap <= 7)
+        k = 2;
+      else
+        k = 3;
+      if (d1 < 0)
+        mu = 0;
+      else begin
+        m = 32'(d1) >> k;
+        if (m >= 32'h0100_0000)
+          mu = 32'hFFFF;
+        else
+          mu = int'(m[23:8]);
+      end
+      sample.i = dfe_farrow_eval(p_i[0], p_i[1], p_i[2], p_i[3], mu);
+      sample.q = dfe_farrow_eval(p_q[0], p_q[1], p_q[2], p_q[3], mu);
+      sample.tau = tau;
+      sample.slot = slot;
+      sample.word = words_used;
+      sample.mixed = ((p_t[1][7:0] - p_t[0][7:0]) != gap) || ((p_t[3][7:0] - p_t[2][7:0]) != gap);
+      out.push_back(sample);
+      tau = tau + step;
+
+      slot_count++;
+      entry = entry_of(slot);
+      if (slot_count == dfe_slot_length(entry)) begin
+        slot++;
+        slot_count = 0;
+        slot_base.push_back(out.size());
+        step = entry_of(slot).step;
+        lag_left = dec_lag;
+        if (dec_lag == 0)
+          dec_slot = slot;
+      end
+    endfunction
+
+    // One FIFO word read by the lane.
+    function void push_word(dfe_word_t word);
+      bit spaced2;
+      int dec;
+      bit produced;
+      longint out_i;
+      longint out_q;
+      bit [15:0] out_t;
+      if (seen)
+        spaced2 = (word.ts - last_ts) >= 2;
+      else
+        spaced2 = 0;
+      seen = 1;
+      last_ts = word.ts;
+      last_spaced2 = spaced2;
+      words_used++;
+
+      dec = dfe_decim_of(entry_of(dec_slot), spaced2);
+      if (lag_left > 0) begin
+        lag_left--;
+        if (lag_left == 0)
+          dec_slot = slot;
+      end
+      produced = halfband.push(longint'(word.i), longint'(word.q), word.ts, dec, out_i, out_q, out_t);
+      if (!produced)
+        return;
+      for (int k = 0; k < 3; k++) begin
+        p_i[k] = p_i[k+1];
+        p_q[k] = p_q[k+1];
+        p_t[k] = p_t[k+1];
+      end
+      p_i[3] = out_i;
+      p_q[3] = out_q;
+      p_t[3] = out_t;
+      if (taps < 4)
+        taps++;
+      if (running)
+        decide();
+    endfunction
+  endclass
+
+  // ALL LANES OF ONE START (RESTART TO RESTART)
+
+  class dfe_model;
+    dfe_lane_model lane [4];
+    dfe_word_t words [4][$];
+    dfe_entry_t slot_entry [$];
+    int        dec_lag [4];
+    bit        seen [4];          // lane history from before the restart
+    bit [15:0] last_ts [4];
+    bit [3:0]  enable;
+    bit        start_decision;
+    bit [7:0]  t0;
+    bit        started;
+
+    function new();
+      for (int s = 0; s < 4; s++) begin
+        lane[s] = new();
+        dec_lag[s] = 0;
+        seen[s] = 0;
+        last_ts[s] = 0;
+      end
+      enable = 4'hF;
+      start_decision = 1;
+      started = 0;
+    endfunction
+
+    function void clear_words();
+      for (int s = 0; s < 4; s++)
+        words[s].delete();
+    endfunction
+
+    // Runs the whole word list of every enabled lane.
+    function void run();
+      int position [4];
+      int first;
+      int latest;
+      bit all_primed;
+      first = -1;
+      started = 0;
+      for (int s = 0; s < 4; s++) begin
+        lane[s].restart();
+        lane[s].slot_entry = slot_entry;
+        lane[s].dec_lag = dec_lag[s];
+        lane[s].seen = seen[s];
+        lane[s].last_ts = last_ts[s];
+        position[s] = 0;
+        if (enable[s] && first < 0)
+          first = s;
+      end
+      if (first < 0)
+        return;
+
+      // Priming
+      all_primed = 1;
+      for (int s = 0; s < 4; s++) begin
+        if (!enable[s])
+          continue;
+        while (!lane[s].primed() && position[s] < words[s].size()) begin
+          lane[s].push_word(words[s][position[s]]);
+          position[s]++;
+        end
+        if (!lane[s].primed())
+          all_primed = 0;
+      end
+      if (!all_primed)
+        return;
+
+      // Common grid
+      latest = 0;
+      for (int s = 0; s < 4; s++) begin
+        bit [7:0] diff;
+        if (!enable[s])
+          continue;
+        diff = lane[s].p_t[1][7:0] - lane[first].p_t[1][7:0];
+        if (int'($signed(diff)) > latest)
+          latest = int'($signed(diff));
+      end
+      t0 = lane[first].p_t[1][7:0] + 8'(latest);
+      started = 1;
+      for (int s = 0; s < 4; s++) begin
+        if (!enable[s])
+          continue;
+        lane[s].tau = {t0, 24'h0};
+        lane[s].step = lane[s].entry_of(0).step;
+        lane[s].running = 1;
+        if (start_decision)
+          lane[s].decide();
+        while (position[s] < words[s].size()) begin
+          lane[s].push_word(words[s][position[s]]);
+          position[s]++;
+        end
+      end
+    endfunction
+
+    // Window w of a lane (14 per slot) at a given requested offset; returns 0 when not complete.
+    function bit window(int s, int w, int offset, output int first, output int length);
+      int slot_index;
+      int symbol;
+      int start;
+      dfe_entry_t entry;
+      slot_index = w / SLOT_SYMBOLS;
+      symbol = w % SLOT_SYMBOLS;
+      first = 0;
+      length = 0;
+      if (slot_index >= lane[s].slot_base.size())
+        return 0;
+      entry = lane[s].entry_of(slot_index);
+      start = 0;
+      for (int k = 0; k < symbol; k++)
+        start += dfe_symbol_cp(entry, k) + (1 << entry.fft_log2);
+      start += dfe_symbol_cp(entry, symbol) - dfe_clamp_offset(offset, dfe_symbol_cp(entry, symbol));
+      first = lane[s].slot_base[slot_index] + start;
+      length = 1 << entry.fft_log2;
+      return (first + length) <= lane[s].out.size();
+    endfunction
+  endclass
+
+endpackage
