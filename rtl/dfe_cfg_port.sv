@@ -2,7 +2,7 @@
 module dfe_cfg_port (
   input  logic        clock,
   input  logic        reset,
-  input  logic        core_reset,
+  input  logic        core_reset,        // rst_core_n asserted at once, released on cfg_clk
   // HOST
   input  logic        cfg_req,
   input  logic        cfg_write,
@@ -22,12 +22,7 @@ module dfe_cfg_port (
   logic core_reset_seen;
   logic acknowledge_seen;
 
-  dfe_sync u_core_reset_sync (
-    .clock   (clock),
-    .clear_n (1'b1),
-    .data_in (core_reset),
-    .data_out(core_reset_seen)
-  );
+  assign core_reset_seen = core_reset;
 
   dfe_sync u_acknowledge_sync (
     .clock   (clock),
@@ -47,6 +42,17 @@ module dfe_cfg_port (
 
   port_state_t state;
   logic        accept;
+  logic        acknowledge_held;
+  logic        answer;
+
+  // An acknowledge counts only when it has been seen for two cycles with the core out
+  // of reset. A core reset that meets a transfer takes the acknowledge away within the
+  // same synchronizer delay, and the request stays up until the core serves it again.
+  always_ff @(posedge clock) begin
+    acknowledge_held <= acknowledge_seen;
+  end
+
+  assign answer = acknowledge_seen & acknowledge_held & !core_reset_seen;
 
   assign accept = (state == IDLE) & cfg_req & !core_reset_seen & !acknowledge_seen;
 
@@ -59,7 +65,7 @@ module dfe_cfg_port (
   end
 
   always_ff @(posedge clock) begin
-    if (state == REQUEST & acknowledge_seen) begin
+    if (state == REQUEST & answer) begin
       cfg_rdata <= transfer_rdata;
     end
   end
@@ -78,7 +84,7 @@ module dfe_cfg_port (
         end
         REQUEST: begin
           transfer_request <= 1'b1;
-          if (acknowledge_seen) begin
+          if (answer) begin
             transfer_request <= 1'b0;
             cfg_ack <= 1'b1;
             state <= ANSWER;

@@ -52,11 +52,16 @@ module dfe_registers #(
   } access_state_t;
 
   access_state_t state;
+  logic          acknowledge;
+
+  // The core clock is stopped while rst_core_n is low, so the acknowledge flop cannot
+  // clear then. The asynchronous reset takes it away from the port at once instead.
+  assign transfer_acknowledge = acknowledge & !reset;
 
   always_ff @(posedge clock) begin
     if (reset) begin
       state <= IDLE;
-      transfer_acknowledge <= 1'b0;
+      acknowledge <= 1'b0;
     end else begin
       case (state)
         IDLE: begin
@@ -68,12 +73,12 @@ module dfe_registers #(
           state <= ACCESS;
         end
         ACCESS: begin
-          transfer_acknowledge <= 1'b1;
+          acknowledge <= 1'b1;
           state <= ANSWER;
         end
         default: begin
           if (!request_seen) begin
-            transfer_acknowledge <= 1'b0;
+            acknowledge <= 1'b0;
             state <= IDLE;
           end
         end

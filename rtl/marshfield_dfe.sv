@@ -138,10 +138,21 @@ module marshfield_dfe #(
   logic        transfer_acknowledge;
   logic [31:0] transfer_rdata;
 
+  // The register port must stop answering as soon as the core reset is asserted, so it
+  // takes rst_core_n through a reset synchronizer of its own rather than a plain one.
+  logic core_reset_cfg;
+
+  dfe_reset_sync u_core_reset_sync_cfg (
+    .clock    (cfg_clk),
+    .reset_n  (rst_core_n),
+    .test_mode(test_mode),
+    .reset    (core_reset_cfg)
+  );
+
   dfe_cfg_port u_cfg_port (
     .clock               (cfg_clk),
     .reset               (cfg_reset),
-    .core_reset          (core_reset),
+    .core_reset          (core_reset_cfg),
     .cfg_req             (cfg_req),
     .cfg_write           (cfg_write),
     .cfg_addr            (cfg_addr),
