@@ -83,3 +83,23 @@ $(LAYOUT_DIR)/placed.png: scripts/picture.tcl $(LAYOUT_DIR)/placed.odb
 
 clean:
 	rm -rf $(SYNTH_DIR) $(LAYOUT_DIR)
+
+# SIGN-OFF AND LANDING CHECKS
+# The sign-off command judges; these targets only run it. A run ends OPEN or PARTIAL
+# (exit 0) while every failure is listed in signoff/pending or tb/pending.
+SIGNOFF = signoff run signoff/marshfield_dfe.toml
+
+.PHONY: bench mutants early layout-checks test
+
+bench:
+	$(SIGNOFF) --only lock,design,bench --out build/signoff/bench
+
+mutants:
+	$(SIGNOFF) --only lock,design,bench,mutants --out build/signoff/mutants
+
+early: $(LAYOUT_DIR)/marshfield_dfe.placed.def
+	$(SIGNOFF) --early $(LAYOUT_DIR)/marshfield_dfe.placed.def
+
+layout-checks: check_floorplan check_floorplan_cases
+
+test: mutants place early layout-checks

@@ -38,3 +38,23 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and chains are stitched after global placement"
+
+# PORT ENVIRONMENT
+# Clocks come from the BUFx8 that ends the modem's clock spine, data from a BUFx4 of the
+# neighbouring block; every output sees a BUFx4 input and about 50 um of wire.
+
+[[timing.port]]
+name = ["clk_*"]
+driver = "BUFx8_ASAP7_75t_R"
+
+[[timing.port]]
+name = ["*"]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+# In shift every port is timed against scan_clk with 2 ns outside the block.
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_ns = [0.0, 2.0]
+output_ns = [0.0, 2.0]
