@@ -270,7 +270,7 @@ proc from_scan_enable {net} {
         set driver [$net getFirstOutput]
         if {$driver eq "NULL"} { return 0 }
         set master [[[$driver getInst] getMaster] getName]
-        if {[string match INV* $master]} {
+        if {[string match INV* $master] || [string match CKINV* $master]} {
             incr inverted
         } elseif {![string match BUF* $master]} {
             return 0
