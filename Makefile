@@ -89,7 +89,7 @@ clean:
 # (exit 0) while every failure is listed in signoff/pending or tb/pending.
 SIGNOFF = signoff run signoff/marshfield_dfe.toml
 
-.PHONY: bench mutants early layout-checks test
+.PHONY: bench mutants early layout-checks test readme-picture
 
 bench:
 	$(SIGNOFF) --only lock,design,bench --out build/signoff/bench
@@ -103,3 +103,8 @@ early: $(LAYOUT_DIR)/marshfield_dfe.placed.def
 layout-checks: check_floorplan check_floorplan_cases
 
 test: mutants place early layout-checks
+
+# The README's picture is the placed layout, shrunk (ImageMagick).
+readme-picture: $(LAYOUT_DIR)/placed.png
+	mkdir -p doc/images
+	convert $< -resize 360x -colors 32 -strip doc/images/placed.png
