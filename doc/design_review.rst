@@ -26,7 +26,7 @@ runs.
      - ``fft_ready`` drives the load enable of the lane's 34 output flops
        through one buffer tree, with the flops at the east edge. A registered
        copy stops the two-entry skid buffer.
-     - ready_random, checking every window sample against the model. The
+     - ready, checking every window sample against the model. The
        ready path in signoff run --early (constraints), and its slack in the
        sign-off timing on the routed database (not built yet).
    * - DR2
@@ -39,7 +39,7 @@ runs.
        timestamp through the decimator, and the Farrow step is the output
        period in dfr_clk periods, so nothing is corrected at a switch
        (Specification, Timing-offset carry).
-     - mode_switch and numerology_switch, comparing output positions with an
+     - mode_switch and numerology, comparing output positions with an
        analytic input to 1/64 sample.
    * - DR3
      - The mux select was a cfg_clk register cleared by ``rst_cfg_n``. A
@@ -49,8 +49,8 @@ runs.
      - high
      - select_a is a core_clk flop in the sequencer, cleared asynchronously
        by ``rst_core_n`` to pll_b. A mode request is applied at a slot edge.
-     - reset_each (``rst_cfg_n`` alone under mode W traffic, no sample lost,
-       core_clk period unchanged) and pll_a_stopped.
+     - resets_alone (``rst_cfg_n`` alone under mode W traffic, no sample lost,
+       core_clk period unchanged) and powerup.
    * - DR4
      - At an FR1-only power-up ``clk_pll_a`` does not toggle, so a leg flop
        with a synchronous reset or none stays unknown and core_clk never
@@ -58,7 +58,7 @@ runs.
      - high
      - The leg flops and their synchronizers have an asynchronous clear from
        ``rst_core_n``, are not scanned, and are listed with that reason.
-     - pll_a_stopped (four-state netlist run with ``clk_pll_a`` held low,
+     - powerup (four-state netlist run with ``clk_pll_a`` held low,
        core_clk toggling within a few pll_b cycles of the release).
    * - DR5
      - Pin buffer, pll_a leg gate, merge gate and a separate scan mux cost
@@ -146,13 +146,13 @@ is built.
      - Fixed. Time is carried as timestamps through the decimator and the
        step is held in dfr_clk periods, so there is no delay arithmetic at a
        switch and no rescale at a spacing change.
-     - mode_switch and numerology_switch against an analytic input.
+     - mode_switch and numerology against an analytic input.
    * - 2
      - Ready alone held all 34 output flops, so after reset an engine that
        waits for valid before raising ready never saw valid.
      - Fixed. The egress loads when ``fft_ready`` is high or ``fft_valid`` is
        low, and a registered copy of that term stops the skid buffer.
-     - ready_random, including an engine that raises ready only after valid.
+     - ready, including an engine that raises ready only after valid.
    * - 3
      - Nothing tied the deframer's change between 640 and 320 Msps to the
        core clock and ratio change, so either order lost samples or used the

@@ -594,8 +594,8 @@ Path                                   Latency
 ====================================== ===========================================
 FIFO write to word visible to the lane two to three core cycles (Gray pointer)
 FIFO read enable to data               1 core cycle
-Decimator                              fixed, equal for all three paths
-Farrow decision to output              about 10 core cycles
+Decimator                              9 core cycles on all three paths
+Farrow decision to output              11 core cycles (three per Horner step)
 FIFO read to aligner write index       at most 92 core cycles (credit threshold)
 SRAM read to bank-select register      1 core cycle
 Window start decision to port          at most 4 core cycles
