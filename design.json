@@ -89,7 +89,8 @@
       "+test=resets_alone +seed=8",
       "+test=resets_together +seed=9",
       "+test=registers +seed=10",
-      "+test=powerup +seed=11"
+      "+test=powerup +seed=11",
+      "+test=corner_cases +seed=12"
     ]
   },
   "spec": "doc/specification.rst",

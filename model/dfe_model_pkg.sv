@@ -164,11 +164,12 @@ package dfe_model_pkg;
         produced = 1;
       end
 
-      if (count % 2 == 1) begin
+      // Stage 1 gives y1 only on odd counts from 5 on, and stage 2 numbers y1 from 0 at the first one.
+      if (count % 2 == 1 && count >= 5) begin
         y1_i = dfe_halfband_fir(x_i);
         y1_q = dfe_halfband_fir(x_q);
         y1_t = x_t[5];
-        if (dec == 1 && count >= 5) begin
+        if (dec == 1) begin
           out_i = y1_i;
           out_q = y1_q;
           out_t = y1_t;

@@ -15,6 +15,7 @@ Run  What                          Stage        WNS (ps)  TNS    Hold      Overf
 2    bench on the first full RTL   RTL bench    n/a       n/a    n/a       n/a       n/a    10 of 11 runs pass
 3    placement after port fix      placement    +16.5     0      +29.6 ps  0         none   24,724 um2 cells, 63.1%
 4    first mutant check            RTL mutants  n/a       n/a    n/a       n/a       n/a    15 of 30 and 18 of 20 caught
+5    mutants after better tests    RTL mutants  n/a       n/a    n/a       n/a       n/a    27 of 30 and 20 of 20 caught
 ===  ============================  ===========  ========  =====  ========  ========  =====  ==========================
 
 Records of the runs that decided something:
@@ -22,4 +23,4 @@ Records of the runs that decided something:
 * ``001-first-placement.rst``
 * ``002-register-port-reset.rst``
 * ``003-placement-after-port-fix.rst``
-* ``004-mutants.rst``
+* ``004-mutants.rst`` (runs 4 and 5)

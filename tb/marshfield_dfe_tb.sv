@@ -289,6 +289,48 @@ module marshfield_dfe_tb;
     req_seen = cfg_req;
   end
 
+  // REGISTER PORT LATENCY
+  // Outside resets and clock pauses each edge of cfg_ack follows the matching edge of cfg_req within
+  // 5 cfg_clk and 4 core_clk cycles, counted from the cfg_clk edge that takes the request. A run turns the
+  // check on only where neither a reset nor a pause can occur.
+
+  bit      cfg_latency_on = 1'b0;
+  realtime cfg_req_rise_time = 0.0;
+  realtime cfg_req_fall_time = 0.0;
+  real     cfg_latency_worst = 0.0;
+
+  function automatic void check_cfg_latency(input real elapsed, input string what);
+    real bound;
+    bound = 0.001 * (5 * cfg_ps + 4 * ((core_class == 1) ? pll_a_ps : pll_b_ps));
+    if (elapsed > cfg_latency_worst)
+      cfg_latency_worst = elapsed;
+    if (elapsed > bound)
+      fail($sformatf("cfg_ack %s %0.3f ns after cfg_req, the bound is %0.3f ns", what, elapsed, bound));
+  endfunction
+
+  always @(posedge cfg_req) begin
+    @(posedge clk_cfg);
+    cfg_req_rise_time = $realtime;
+  end
+
+  always @(negedge cfg_req) begin
+    @(posedge clk_cfg);
+    cfg_req_fall_time = $realtime;
+  end
+
+  always @(posedge cfg_ack)
+    if (cfg_latency_on)
+      check_cfg_latency($realtime - cfg_req_rise_time, "rose");
+
+  always @(negedge cfg_ack)
+    if (cfg_latency_on)
+      check_cfg_latency($realtime - cfg_req_fall_time, "fell");
+
+  // Under test_mode the port runs on scan_clk, so its output flop may only move on a rising scan_clk edge.
+  always @(cfg_ack)
+    if (monitors_on && test_mode && clk_scan !== 1'b1)
+      fail("cfg_ack moved on a falling scan_clk edge under test_mode");
+
   dfe_scoreboard board = new();
 
   // DEFRAMER
@@ -1363,6 +1405,7 @@ module marshfield_dfe_tb;
     bit [15:0] unmapped [8] = '{16'h0024, 16'h0030, 16'h00FC, 16'h0140, 16'h0200, 16'h1000, 16'h8104, 16'hFFFC};
     watchdog_ns = 30000.0;
     release_resets();
+    cfg_latency_on = 1'b1;
     check_reset_values("after reset");
     for (int b = 1; b < 4; b++)
       cfg_expect(ADDR_ID + 16'(b), ID_VALUE, 32'hFFFF_FFFF, "ID at an unaligned address");
@@ -1454,6 +1497,8 @@ module marshfield_dfe_tb;
       cfg_expect(ADDR_ID, ID_VALUE, 32'hFFFF_FFFF, "ID back to back");
     end
     cfg_back_to_back = 1'b0;
+    cfg_latency_on = 1'b0;
+    note($sformatf("register port: longest cfg_req to cfg_ack edge %0.3f ns in mode N", cfg_latency_worst));
 
     // CONTROL fields
     cfg_wr(ADDR_CONTROL, 32'hFFFF_FFFF);
@@ -1538,6 +1583,56 @@ module marshfield_dfe_tb;
     #100;
     cfg_expect(ADDR_CONTROL, CONTROL_RESET, 32'hFFFF_FFFF, "CONTROL after the stopped switch and rst_core_n");
     epoch_end();
+  endtask
+
+  // Cases the other runs leave out: a lane that starts one period late with lane 3 off, decimation 4,
+  // a switch away from a 256-point entry, and a register read under test_mode.
+  task automatic test_corner_cases();
+    watchdog_ns = 36000.0;
+    release_resets();
+
+    // Late lane and disabled lane
+    traffic_lanes = 4'h7;
+    dfr_skew[2] = 1;
+    start_epoch(entry_245(4, 20, 24), 4'h7, 1'b0, 1'b1);
+    traffic_set(TRAFFIC_HALF);
+    #2500;
+    drain(400);
+    epoch_end();
+    dfr_skew[2] = 0;
+    traffic_lanes = 4'hF;
+
+    // Decimation 4
+    start_epoch(make_entry(32'h0A6A_AAAB, 2, 2, 4, 16, 16), 4'hF, 1'b0, 1'b1);
+    traffic_set(TRAFFIC_HALF);
+    #3000;
+    drain(400);
+    epoch_end();
+
+    // Switch away from N = 256 in mode W
+    start_epoch(entry_245(4, 20, 24), 4'hF, 1'b1, 1'b1);
+    traffic_set(TRAFFIC_HALF);
+    wait_status(32'h1, 32'h1, 20000.0, "mode W");
+    drain(200);
+    epoch_end();
+    start_epoch(entry_491(8, 16, 16), 4'hF, 1'b1, 1'b1);
+    program_entry(2, entry_491(4, 16, 16));
+    traffic_set(TRAFFIC_FULL);
+    request_numerology(2);
+    wait_status(32'h70, 32'h20, 20000.0, "numerology 2 in the readers");
+    #800;
+    drain(400);
+    epoch_end();
+    expect_no_drops("the switch from N = 256");
+
+    // Register read under test_mode
+    test_mode = 1'b1;
+    #200;
+    cfg_expect(ADDR_ID, ID_VALUE, 32'hFFFF_FFFF, "ID under test_mode");
+    cfg_expect(ADDR_TABLE + 16'h28, 32'd4, 32'hFFFF_FFFF, "FRAME 2 under test_mode");
+    test_mode = 1'b0;
+    #200;
+    cfg_expect(ADDR_ID, ID_VALUE, 32'hFFFF_FFFF, "ID after test_mode");
   endtask
 
   // RUNS
@@ -1636,7 +1731,15 @@ module marshfield_dfe_tb;
 
   initial begin
     wait (run_started);
-    if (test_name != "workload" && test_name != "throughput_w" && test_name != "throughput_n" && test_name != "mode_switch" && test_name != "numerology" && test_name != "timing_advance" && test_name != "ready" && test_name != "resets_alone" && test_name != "resets_together" && test_name != "registers" && test_name != "powerup") begin
+    if (test_name == "corner_cases") begin
+      test_corner_cases();
+      run_done = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (run_started);
+    if (test_name != "workload" && test_name != "throughput_w" && test_name != "throughput_n" && test_name != "mode_switch" && test_name != "numerology" && test_name != "timing_advance" && test_name != "ready" && test_name != "resets_alone" && test_name != "resets_together" && test_name != "registers" && test_name != "powerup" && test_name != "corner_cases") begin
       fail($sformatf("unknown run %s", test_name));
       run_done = 1'b1;
     end
@@ -1683,10 +1786,10 @@ module marshfield_dfe_tb;
     if (epoch_active)
       epoch_end();
     $display("run %s ends at %0.1f ns, %0d notes", test_name, $realtime, notes);
-    if (errors == 0)
+    if (errors == 0 && board.errors == 0)
       $display("BENCH PASS");
     else
-      $display("BENCH FAIL (%0d errors)", errors);
+      $display("BENCH FAIL (%0d errors, %0d in the scoreboard)", errors, board.errors);
     $finish;
   end
 
