@@ -52,7 +52,8 @@ foreach cell {ICG* DFFASRHQN* OR3x1_ASAP7_75t_R AO22x1_ASAP7_75t_R} {
     set_dont_touch [get_cells -hierarchical -filter "ref_name =~ $cell"]
 }
 
-synthesize -effort medium
+# The stages are hints for the equivalence check and leave the netlist unchanged.
+synthesize -effort medium -stages $out/stages
 
 # REPORTS
 report_results
