@@ -13,7 +13,8 @@ FLOW_COMMON := flow/common.tcl flow/settings.tcl
 
 PNR_RUN = FLOW_BUILD=$(LAYOUT_DIR) NETLIST=$(NETLIST) $(PNR)
 
-.PHONY: synth floorplan pdn scan place cts_trial early-def check_floorplan check_floorplan_cases picture clean
+
+.PHONY: synth floorplan pdn scan place cts_trial cts route final gds flow early-def check_floorplan check_floorplan_cases picture clean
 
 # BUILD FOLDER
 # A working copy may hold build/ as a link to a cache folder; a fresh clone gets a plain one.
@@ -44,7 +45,7 @@ $(LAYOUT_DIR)/scan.odb: flow/scan.tcl $(FLOW_COMMON) $(LAYOUT_DIR)/pdn.odb
 	$(PNR_RUN) flow/scan.tcl > $(LAYOUT_DIR)/scan.log 2>&1 || (tail -20 $(LAYOUT_DIR)/scan.log; exit 1)
 
 place: $(LAYOUT_DIR)/placed.odb
-$(LAYOUT_DIR)/placed.odb: flow/place.tcl flow/report_timing.tcl $(FLOW_COMMON) $(LAYOUT_DIR)/scan.odb
+$(LAYOUT_DIR)/placed.odb: flow/place.tcl flow/scan_stitch.tcl flow/report_timing.tcl $(FLOW_COMMON) $(CONSTRAINTS) $(LAYOUT_DIR)/scan.odb
 	$(PNR_RUN) flow/place.tcl > $(LAYOUT_DIR)/place.log 2>&1 || (tail -20 $(LAYOUT_DIR)/place.log; exit 1)
 	STAGE=placed MODE=w $(PNR_RUN) flow/report_timing.tcl > $(LAYOUT_DIR)/placed_w.log 2>&1
 	cat $(LAYOUT_DIR)/placed_w.summary
@@ -53,6 +54,38 @@ cts_trial: $(LAYOUT_DIR)/cts_trial.odb
 $(LAYOUT_DIR)/cts_trial.odb: flow/cts_trial.tcl flow/report_timing.tcl $(FLOW_COMMON) $(LAYOUT_DIR)/placed.odb
 	$(PNR_RUN) flow/cts_trial.tcl > $(LAYOUT_DIR)/cts_trial.log 2>&1 || (tail -20 $(LAYOUT_DIR)/cts_trial.log; exit 1)
 	cat $(LAYOUT_DIR)/cts_trial_latency.rpt
+
+# The tree is built in one session on the slow corner; repair then times every mode at
+# both corners in the next.
+cts: $(LAYOUT_DIR)/cts.odb
+$(LAYOUT_DIR)/cts_tree.odb: flow/cts.tcl $(FLOW_COMMON) $(LAYOUT_DIR)/placed.odb
+	$(PNR_RUN) flow/cts.tcl > $(LAYOUT_DIR)/cts_tree.log 2>&1 || (tail -20 $(LAYOUT_DIR)/cts_tree.log; exit 1)
+	grep "^TREE" $(LAYOUT_DIR)/cts_tree.log
+
+$(LAYOUT_DIR)/cts.odb: flow/cts_repair.tcl $(FLOW_COMMON) $(CONSTRAINTS) $(LAYOUT_DIR)/cts_tree.odb
+	$(PNR_RUN) flow/cts_repair.tcl > $(LAYOUT_DIR)/cts.log 2>&1 || (tail -20 $(LAYOUT_DIR)/cts.log; exit 1)
+	grep "^SCENE" $(LAYOUT_DIR)/cts.log
+
+route: $(LAYOUT_DIR)/route.odb
+$(LAYOUT_DIR)/route.odb: flow/route.tcl $(FLOW_COMMON) $(CONSTRAINTS) $(LAYOUT_DIR)/cts.odb
+	$(PNR_RUN) flow/route.tcl > $(LAYOUT_DIR)/route.log 2>&1 || (tail -20 $(LAYOUT_DIR)/route.log; exit 1)
+	grep "^SCENE" $(LAYOUT_DIR)/route.log
+
+final: $(LAYOUT_DIR)/final.odb
+$(LAYOUT_DIR)/final.odb: flow/final.tcl $(FLOW_COMMON) $(LAYOUT_DIR)/route.odb
+	$(PNR_RUN) flow/final.tcl > $(LAYOUT_DIR)/final.log 2>&1 || (tail -20 $(LAYOUT_DIR)/final.log; exit 1)
+
+# The final stage writes the DEF and the netlist with the database.
+$(LAYOUT_DIR)/final.def $(LAYOUT_DIR)/final.v: $(LAYOUT_DIR)/final.odb
+
+# The GDS merge runs in KLayout, from the final DEF and the kit's cell layouts.
+gds: $(LAYOUT_DIR)/final.gds
+$(LAYOUT_DIR)/final.gds: scripts/gds_merge.py $(LAYOUT_DIR)/final.odb
+	klayout -zz -r scripts/gds_merge.py -rd in_def=$(LAYOUT_DIR)/final.def -rd out_gds=$@ \
+	    -rd platform=$(PLATFORM_DIR) > $(LAYOUT_DIR)/gds.log 2>&1 || (tail -20 $(LAYOUT_DIR)/gds.log; exit 1)
+	tail -1 $(LAYOUT_DIR)/gds.log
+
+flow: $(LAYOUT_DIR)/final.gds
 
 # The early sign-off run reads the placed DEF, written from the saved database.
 early-def: $(LAYOUT_DIR)/marshfield_dfe.placed.def
@@ -89,22 +122,41 @@ clean:
 # (exit 0) while every failure is listed in signoff/pending or tb/pending.
 SIGNOFF = signoff run signoff/marshfield_dfe.toml
 
-.PHONY: bench mutants early layout-checks test readme-picture
+.PHONY: bench mutants early routed layout-checks test signoff readme-picture
 
 bench:
 	$(SIGNOFF) --only lock,design,bench --out build/signoff/bench
 
 mutants:
-	$(SIGNOFF) --only lock,design,bench,mutants --out build/signoff/mutants
+	$(SIGNOFF) --only lock,design,bench,coverage,mutants --out build/signoff/mutants
 
 early: $(LAYOUT_DIR)/marshfield_dfe.placed.def
 	$(SIGNOFF) --early $(LAYOUT_DIR)/marshfield_dfe.placed.def
 
+# The routed layout against the checks that need no GDS: placement, macros, supplies,
+# routing, constraints and slack in every mode and corner.
+routed: $(LAYOUT_DIR)/final.odb
+	$(SIGNOFF) --only lock,placement,macros,grid,routing,constrained,exceptions,slack --out build/signoff/routed
+
 layout-checks: check_floorplan check_floorplan_cases
 
-test: mutants place early layout-checks
+# The equivalence bad case in CI is the one that the checker refutes within minutes.
+test: mutants early layout-checks routed equivalence equivalence-case-inverted_ack
+
+# The whole sign-off run on the routed layout and GDS, then the project's own checks:
+# netlist simulations, clock trees, cell figures.
+signoff: $(LAYOUT_DIR)/final.gds
+	$(SIGNOFF)
+	$(MAKE) -k netsim
+	$(MAKE) -k -j 6 clock_check
+	$(MAKE) clock_check_summary cell_figures clock_check_cases
 
 # The README's picture is the placed layout, shrunk (ImageMagick).
 readme-picture: $(LAYOUT_DIR)/placed.png
 	mkdir -p doc/images
 	convert $< -resize 360x -colors 32 -strip doc/images/placed.png
+
+# SIMULATION, EQUIVALENCE AND LAYOUT FIGURES
+include tools/sim.mk
+include tools/equiv.mk
+include scripts/checks.mk

@@ -89,8 +89,9 @@ foreach regfile $regfiles {
 }
 
 # The four SRAMs of a lane stand in one row near the east edge as two facing pairs.
-# West to east: mirrored (pins east), channel, upright (pins west), then the same again,
-# so that the backs of the two pairs abut.
+# West to east: mirrored (pins east), channel, upright (pins west), then the same again.
+# The backs of the two pairs stand a blocked gap apart, because the macros' M4
+# obstructions reach their edges and break the spacing rule when they abut.
 set srams [lsort -dictionary [lmap cell [get_cells -hierarchical -filter "ref_name == fakeram_256x64" *] {get_full_name $cell}]]
 for {set lane 0} {$lane < $lanes} {incr lane} {
     set members {}
@@ -102,19 +103,18 @@ for {set lane 0} {$lane < $lanes} {incr lane} {
     set width [expr {[$master getWidth] / double($dbu)}]
     set height [expr {[$master getHeight] / double($dbu)}]
     set y [expr {[stripe_top $lane] - ($stripe_height + $height) / 2.0}]
-    set east [expr {$core_right - $egress_column - 4 * $width - 2 * $sram_channel}]
+    set east [expr {$core_right - $egress_column - 4 * $width - 2 * $sram_channel - $sram_back_gap}]
     set places [list \
         [list $east MY] \
         [list [expr {$east + $width + $sram_channel}] R0] \
-        [list [expr {$east + 2 * $width + $sram_channel}] MY] \
-        [list [expr {$east + 3 * $width + 2 * $sram_channel}] R0]]
+        [list [expr {$east + 2 * $width + $sram_channel + $sram_back_gap}] MY] \
+        [list [expr {$east + 3 * $width + 2 * $sram_channel + $sram_back_gap}] R0]]
     foreach name $members place $places {
         lassign $place x orientation
         place_macro -macro_name $name -location [on_grid $x $y] -orientation $orientation -exact
     }
 
-    # The SRAM width is no whole number of sites, so the backs of the pairs stand a few
-    # nanometres apart on the grid. That gap is blocked.
+    # The gap between the backs of the pairs is blocked.
     set back_west [[[$block findInst [lindex $members 1]] getBBox] xMax]
     set back_east [[[$block findInst [lindex $members 2]] getBBox] xMin]
     set bottom [[[$block findInst [lindex $members 1]] getBBox] yMin]

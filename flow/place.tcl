@@ -10,11 +10,23 @@ foreach port [get_ports -filter "direction == input" test_mode] {
     insert_buffer -buffer_cell $port_buffer -net [get_nets -of_objects $port]
 }
 
-# The forwarded clock leaves the root of the core tree through one buffer of its own.
-insert_buffer -buffer_cell $clock_out_buffer -load_pins [get_ports clk_core_out] -buffer_name clock_out
+# The forwarded clock leaves through its port buffer, made a strong SLVT one. The tree
+# builder takes that buffer's input as a sink of the core tree, so clk_core_out is
+# balanced with the registers.
+set block [ord::get_db_block]
+foreach iterm [[[$block findBTerm clk_core_out] getNet] getITerms] {
+    if {[$iterm getIoType] eq "OUTPUT"} {
+        [$iterm getInst] swapMaster [[ord::get_db] findMaster $clock_out_buffer]
+    }
+}
 
 # GLOBAL PLACEMENT
 global_placement -timing_driven -density $place_density
+
+# SCAN CHAINS
+# Chains are stitched by location once the flops have their places.
+source [file dirname [info script]]/scan_stitch.tcl
+read_sdc constraints/flow.sdc
 
 # REPAIR AND LEGALIZATION
 estimate_parasitics -placement
@@ -30,6 +42,7 @@ report_design_area
 report_worst_slack -max
 report_tns
 write_stage placed
+write_verilog $build/placed.v
 
 # CONGESTION
 # A trial global route, not kept, gives the overflow and the congestion map.

@@ -2,6 +2,8 @@
 set platform $::env(PLATFORM_DIR)
 set vt_flavors {R L SL}
 set macro_cells {fakeram_256x64 fakeregfile_64x64}
+# Releases of the kit's Liberty files, by cell group
+set library_releases {SEQ 220123 INVBUF 220122 SIMPLE 211120 AO 211120 OA 211120}
 set dont_use_cells {*DFFHQx4* *DFFLQx4* *x1p*_ASAP7* *xp*_ASAP7*}
 
 # FLOORPLAN
@@ -11,6 +13,7 @@ set core_margin 2.16                  ;# die edge to core, 8 rows
 set south_band 14.04                  ;# shared logic band, 52 rows
 set macro_halo 1.08                   ;# rows are cut this far around every macro
 set sram_channel 16.2                 ;# between facing SRAMs, 14 um of rows inside the halos
+set sram_back_gap 0.27                ;# five sites between the backs of the SRAM pairs
 set egress_column 16.2                ;# east of the last SRAM, 14 um of rows inside the halo
 set tap_cell TAPCELL_ASAP7_75t_R
 set tap_distance 25
@@ -46,3 +49,17 @@ set setup_margin 0
 set cts_buffers {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
 set cts_root_buffer BUFx16f_ASAP7_75t_SL
 set cts_wire_layer M5
+set cts_max_skew 20                   ;# ps, against 60 at sign-off
+set trunk_width {M4:M5 0.12 M6:M7 0.16}
+set clock_out_delay_cell BUFx4_ASAP7_75t_SL
+set clock_out_tolerance 10            ;# ps
+set tree_delay_cell BUFx2_ASAP7_75t_R
+set tree_tolerance 15                 ;# ps
+
+# REPAIR AFTER THE TREE
+set hold_margin 10                    ;# ps
+set hold_pad_cell BUFx2_ASAP7_75t_R
+
+# FINISHING
+set filler_cells [concat {*}[lmap vt $vt_flavors { list FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt }]]
+set physical_cells [concat $tap_cell $filler_cells]

@@ -39,6 +39,11 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and chains are stitched after global placement"
 
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches where a scan chain passes from one clock tree to another"
+
 # PORT ENVIRONMENT
 # Clocks come from the BUFx8 that ends the modem's clock spine, data from a BUFx4 of the
 # neighbouring block; every output sees a BUFx4 input and about 50 um of wire.

@@ -1,0 +1,119 @@
+source [file dirname [info script]]/common.tcl
+read_stage placed
+set_dont_use $dont_use_cells
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
+# CLOCK TREES
+# Clock wires are estimated on M5, where the branches run, in place of the platform's
+# mean value, which is about three times M5's resistance. Gates in the clock network
+# are not copied, so that the mux keeps its one merge gate and each branch one gate.
+set_wire_rc -clock -layer $cts_wire_layer
+clock_tree_synthesis -buf_list $cts_buffers -root_buf $cts_root_buffer -no_gate_clones \
+    -max_skew $cts_max_skew -apply_ndr none
+estimate_parasitics -placement
+
+# TRUNK RULE
+# The root net of each tree and the nets of the buffers that it drives run at double
+# spacing and at the next width that the kit's width table allows above the minimum,
+# since twice the minimum is not in the table.
+create_ndr -name clock_trunk -width $trunk_width -spacing *2
+set block [ord::get_db_block]
+set trunk_nets {}
+foreach root {u_clock_mux.u_merge.u_merge u_dfr_clock_mux.u_select u_cfg_clock_mux.u_select} {
+    set root_net [[[$block findInst $root] findITerm Y] getNet]
+    lappend trunk_nets $root_net
+    foreach iterm [$root_net getITerms] {
+        set inst [$iterm getInst]
+        if {[$iterm getIoType] eq "INPUT" && [regexp {^BUF} [[$inst getMaster] getName]]} {
+            lappend trunk_nets [[$inst findITerm Y] getNet]
+        }
+    }
+}
+foreach net $trunk_nets {
+    assign_ndr -ndr clock_trunk -net [$net getName]
+}
+puts "TREE [llength $trunk_nets] trunk nets on the trunk rule"
+
+# FORWARDED CLOCK
+# clk_core_out leaves from the root of the core tree. Buffers go in ahead of its own
+# buffer until the port's edge comes no earlier than the mean edge at the FFT port
+# flops, because the FFT engine times the port against clk_core_out.
+proc core_clock_arrival {pin} {
+    with_output_to_variable text [list report_arrival -digits 2 $pin]
+    if {![regexp {\(core_clk \^\)\s+r\s+([-0-9.]+):([-0-9.]+)} $text -> early late]} {
+        error "no core_clk arrival at [get_full_name $pin]"
+    }
+    expr {($early + $late) / 2.0}
+}
+
+set fft_ports [get_ports {fft_valid* fft_symbol* fft_data* fft_ready* fft_ta_valid fft_ta_data*}]
+set port_ends [concat \
+    [get_fanin -to [get_ports {fft_valid* fft_symbol* fft_data*}] -flat -startpoints_only] \
+    [get_fanout -from [get_ports {fft_ready* fft_ta_valid fft_ta_data*}] -flat -endpoints_only]]
+set port_flops {}
+foreach pin $port_ends {
+    if {[get_property $pin is_port]} continue
+    set cell [get_cells -of_objects $pin]
+    if {![string match SDFH* [get_property $cell ref_name]]} continue
+    lappend port_flops [get_full_name [get_pins -of_objects $cell -filter "name == CLK"]]
+}
+set port_flops [lsort -unique $port_flops]
+set flop_arrivals [lmap pin $port_flops { core_clock_arrival [get_pins $pin] }]
+set flop_mean [expr {[tcl::mathop::+ {*}$flop_arrivals] / [llength $flop_arrivals]}]
+set out_net [[$block findBTerm clk_core_out] getNet]
+foreach iterm [$out_net getITerms] {
+    if {[$iterm getIoType] eq "OUTPUT"} { set clock_out [[$iterm getInst] getName] }
+}
+set out_port [get_pins $clock_out/Y]
+set delays 0
+while {[core_clock_arrival $out_port] < $flop_mean - $clock_out_tolerance && $delays < 24} {
+    insert_buffer -buffer_cell $clock_out_delay_cell -load_pins [get_pins $clock_out/A] \
+        -buffer_name clock_out_delay -net_name clock_out_delay
+    incr delays
+    estimate_parasitics -placement
+}
+puts [format "TREE clk_core_out %.1f ps after %d delay buffers, FFT port flops %.1f ps mean over %d" \
+    [core_clock_arrival $out_port] $delays $flop_mean [llength $port_flops]]
+
+# TREES UNDER THE SCAN CLOCK
+# In shift the scan clock drives all three trees, so the deframer and register-port
+# trees are brought up to the core tree's latency by buffers at their roots, and shift
+# then needs no hold buffers between trees. The core tree's latency is taken at the
+# FFT port flops, and each of the other trees' at all of its register and macro pins.
+proc clock_arrival {pin clock} {
+    with_output_to_variable text [list report_arrival -digits 2 $pin]
+    if {![regexp "\\($clock \\^\\)\\s+r\\s+(\[-0-9.\]+):(\[-0-9.\]+)" $text -> early late]} {
+        error "no $clock arrival at [get_full_name $pin]"
+    }
+    expr {($early + $late) / 2.0}
+}
+
+proc tree_mean {clock} {
+    set pins [all_registers -clock [get_clocks $clock] -clock_pins]
+    set arrivals [lmap pin $pins { clock_arrival $pin $clock }]
+    expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}
+}
+
+foreach {clock root} {dfr_clk u_dfr_clock_mux.u_select cfg_clk u_cfg_clock_mux.u_select} {
+    set root_net [get_nets -of_objects [get_pins $root/Y]]
+    set added 0
+    while {[tree_mean $clock] < $flop_mean - $tree_tolerance && $added < 24} {
+        insert_buffer -buffer_cell $tree_delay_cell -net $root_net \
+            -buffer_name ${clock}_delay -net_name ${clock}_delay
+        incr added
+        estimate_parasitics -placement
+    }
+    puts [format "TREE %s %.1f ps mean after %d delay buffers, core tree %.1f ps at the FFT port flops" \
+        $clock [tree_mean $clock] $added $flop_mean]
+}
+
+# LEGALIZATION
+detailed_placement
+check_placement
+estimate_parasitics -placement
+
+# REPORT
+report_clock_latency -clocks core_clk -digits 1
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+write_stage cts_tree
