@@ -2,6 +2,7 @@
   "top": "marshfield_dfe",
   "files": [
     "rtl/dfe_clock_gate.sv",
+    "rtl/dfe_gate_status.sv",
     "rtl/dfe_clock_or.sv",
     "rtl/dfe_sync.sv",
     "rtl/dfe_reset_sync.sv",

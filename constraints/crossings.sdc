@@ -36,11 +36,21 @@ set_false_path -hold -from [get_clocks core_clk] -to [get_clocks pll_a]
 set_max_delay -ignore_clock_latency [faster_period core_clk pll_b] -from [get_clocks core_clk] -to [get_clocks pll_b]
 # Same crossing, no phase relation for hold.
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks pll_b]
-# Each PLL leg sees the other's enable through a two-stage synchronizer.
+# Each PLL leg sees the other's gate status through a two-stage synchronizer. The
+# status flop takes its leg's enable on the falling edge, a half-period path that is
+# timed inside the leg's own clock.
 set_max_delay -ignore_clock_latency [faster_period pll_a pll_b] -from [get_clocks pll_a] -to [get_clocks pll_b]
 # Same crossing, no phase relation for hold.
 set_false_path -hold -from [get_clocks pll_a] -to [get_clocks pll_b]
-# The pll_b leg's enable into the pll_a leg.
+# The pll_b leg's gate status into the pll_a leg.
 set_max_delay -ignore_clock_latency [faster_period pll_b pll_a] -from [get_clocks pll_b] -to [get_clocks pll_a]
 # Same crossing, no phase relation for hold.
 set_false_path -hold -from [get_clocks pll_b] -to [get_clocks pll_a]
+
+# SCAN LOCKUPS
+# A lockup latch hands a scan chain from one clock tree to the next and feeds only a
+# scan input. Shift, where one clock drives every tree, times that step. In the
+# functional modes the scan inputs are deselected, so the latch's path into another
+# clock is left out.
+set lockups [get_cells -quiet scan_lockup_*]
+if {[llength $lockups]} { set_false_path -from $lockups }

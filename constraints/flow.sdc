@@ -3,3 +3,4 @@
 # that shift uses.
 set scan_en_free 1
 source [file dirname [info script]]/w.sdc
+

@@ -62,28 +62,28 @@ set_max_delay -ignore_clock_latency $period(scan_clk) -from [get_ports {rst_dfr_
 set_false_path -hold -from [get_ports {rst_dfr_n rst_cfg_n}]
 
 # CROSSING BOUNDS
-# The mux select and the scan leg's enable enter each PLL leg through its two-stage
+# The mux select and the scan leg's gate status enter each PLL leg through its two-stage
 # synchronizer, bounded to the leg's period.
 set_max_delay -ignore_clock_latency 709 -from [get_clocks {scan_clk core_clk}] -to [get_clocks pll_a]
 # Same crossing, no phase relation for hold.
 set_false_path -hold -from [get_clocks {scan_clk core_clk}] -to [get_clocks pll_a]
-# The mux select and the scan leg's enable into the pll_b leg.
+# The mux select and the scan leg's gate status into the pll_b leg.
 set_max_delay -ignore_clock_latency 1356 -from [get_clocks {scan_clk core_clk}] -to [get_clocks pll_b]
 # Same crossing, no phase relation for hold.
 set_false_path -hold -from [get_clocks {scan_clk core_clk}] -to [get_clocks pll_b]
-# Each PLL leg's enable into the scan leg.
+# Each PLL leg's gate status into the scan leg.
 set_max_delay -ignore_clock_latency 709 -from [get_clocks pll_a] -to [get_clocks scan_clk]
 # Same crossing, no phase relation for hold.
 set_false_path -hold -from [get_clocks pll_a] -to [get_clocks scan_clk]
-# The pll_b leg's enable into the scan leg.
+# The pll_b leg's gate status into the scan leg.
 set_max_delay -ignore_clock_latency 1356 -from [get_clocks pll_b] -to [get_clocks scan_clk]
 # Same crossing, no phase relation for hold.
 set_false_path -hold -from [get_clocks pll_b] -to [get_clocks scan_clk]
-# Each PLL leg sees the other's enable through a two-stage synchronizer.
+# Each PLL leg sees the other's gate status through a two-stage synchronizer.
 set_max_delay -ignore_clock_latency 709 -from [get_clocks pll_a] -to [get_clocks pll_b]
 # Same crossing, no phase relation for hold.
 set_false_path -hold -from [get_clocks pll_a] -to [get_clocks pll_b]
-# The pll_b leg's enable into the pll_a leg.
+# The pll_b leg's gate status into the pll_a leg.
 set_max_delay -ignore_clock_latency 709 -from [get_clocks pll_b] -to [get_clocks pll_a]
 # Same crossing, no phase relation for hold.
 set_false_path -hold -from [get_clocks pll_b] -to [get_clocks pll_a]

@@ -89,7 +89,7 @@ A disabled lane shows ``fft_valid`` low. Windows start in every enabled lane
 in the same core cycle, and WINDOWS counts the starts.
 
 ``clk_core_out`` has no pulse shorter than half a pll_a period. It pauses at a
-mode switch (2.7 to 4.1 ns for W to N, 1.4 to 2.1 ns for N to W) and stops
+mode switch (5.8 to 7.1 ns for W to N, 3.5 to 4.2 ns for N to W) and stops
 while ``rst_core_n`` is low and for up to three pll_b cycles after.
 
 A timing-advance word is a one-cycle ``fft_ta_valid`` with ``fft_ta_data``.

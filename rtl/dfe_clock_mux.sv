@@ -12,6 +12,7 @@ module dfe_clock_mux (
   logic [2:0] leg_clock;
   logic [2:0] leg_wanted;
   logic [2:0] leg_enable;
+  logic [2:0] leg_open;
   logic [2:0] leg_gated;
 
   // LEG ORDER: 0 = pll_a, 1 = pll_b, 2 = scan
@@ -21,21 +22,23 @@ module dfe_clock_mux (
   assign leg_wanted[2] = test_mode;
 
   for (genvar leg = 0; leg < 3; leg++) begin : g_leg
-    logic [1:0] others_enabled;
+    logic [1:0] others_open;
     logic       request;
 
     // Leg flops are cleared asynchronously because a stopped PLL cannot clock a synchronous reset.
+    // The other legs are watched through their gate status, not their enables, because a gate
+    // still passes the high phase that follows the edge on which its enable falls.
     dfe_sync #(
       .WIDTH      (2),
       .ASYNC_CLEAR(1'b1)
     ) u_others (
       .clock   (leg_clock[leg]),
       .clear_n (reset_n),
-      .data_in ({leg_enable[(leg + 2) % 3], leg_enable[(leg + 1) % 3]}),
-      .data_out(others_enabled)
+      .data_in ({leg_open[(leg + 2) % 3], leg_open[(leg + 1) % 3]}),
+      .data_out(others_open)
     );
 
-    assign request = leg_wanted[leg] & !others_enabled[0] & !others_enabled[1];
+    assign request = leg_wanted[leg] & !others_open[0] & !others_open[1];
 
     dfe_sync #(
       .WIDTH      (1),
@@ -53,6 +56,13 @@ module dfe_clock_mux (
       .enable     (leg_enable[leg]),
       .test_enable(1'b0),
       .gated_clock(leg_gated[leg])
+    );
+
+    dfe_gate_status u_status (
+      .clock    (leg_clock[leg]),
+      .clear_n  (reset_n),
+      .enable   (leg_enable[leg]),
+      .gate_open(leg_open[leg])
     );
   end
 

@@ -308,12 +308,14 @@ module dfe_sequencer #(
   assign mode_pending = (mode_request != select_a);
   assign all_spaced2 = ((spaced2_seen | ~lane_enable) == '1);
   assign slot_edge = start_window & all_slot_start;
-  assign mode_change = mode_pending & (!run | (slot_edge & (mode_request | all_spaced2)));
+  assign mode_change = mode_pending & slot_edge & (mode_request | all_spaced2);
 
+  // Spaced-2 reads count only while the lanes run. A lane drops the words read during
+  // its restart, so on gap-free traffic its first read while priming can look spaced 2.
   always_ff @(posedge clock) begin
-    if (reset | !mode_pending | mode_request) begin
+    if (reset | restart | !mode_pending | mode_request) begin
       spaced2_seen <= '0;
-    end else begin
+    end else if (run) begin
       spaced2_seen <= spaced2_seen | word_spaced2;
     end
   end
