@@ -976,8 +976,17 @@ module marshfield_dfe_tb;
       fail($sformatf("core_clk switch at %0.3f ns falls inside a slot", when));
   endtask
 
+  // With +cycles=N each mode is held longer, so that the run lasts at least N core_clk cycles.
+  int unsigned switch_cycles = 0;
+
+  task automatic hold_until_cycle(input longint cycle);
+    while (core_edge < cycle)
+      wait_core_edges(64);
+  endtask
+
   task automatic test_mode_switch();
-    watchdog_ns = 30000.0;
+    void'($value$plusargs("cycles=%d", switch_cycles));
+    watchdog_ns = 30000.0 + 1.4 * real'(switch_cycles);
     release_resets();
     start_epoch(entry_245(4, 20, 24), 4'hF, 1'b1, 1'b1);
     traffic_set(TRAFFIC_HALF);
@@ -986,6 +995,7 @@ module marshfield_dfe_tb;
     #600;
     ta_send(3);
     #600;
+    hold_until_cycle(switch_cycles / 3);
 
     storm_on = 1'b1;
     fork
@@ -994,15 +1004,18 @@ module marshfield_dfe_tb;
     enter_mode_n();
     wait_status(32'hF00, 32'hF00, 2000.0, "every lane spaced 2");
     #800;
+    hold_until_cycle(2 * switch_cycles / 3);
     ta_send(1);
     enter_mode_w();
     #1500;
     storm_on = 1'b0;
     #200;
+    hold_until_cycle(switch_cycles);
     drain(400);
     epoch_end();
     expect_no_drops("the mode switches");
     note($sformatf("%0d register write and read pairs ran through the switches", storm_count));
+    note($sformatf("mode_switch ran %0d core_clk cycles", core_edge));
     if (clock_switch_time.size() != 3)
       fail($sformatf("%0d core_clk switches seen, 3 expected", clock_switch_time.size()));
     for (int j = 0; j < clock_switch_time.size() && j < 3; j++)
@@ -1585,10 +1598,12 @@ module marshfield_dfe_tb;
     epoch_end();
   endtask
 
-  // Cases the other runs leave out: a lane that starts one period late with lane 3 off, decimation 4,
-  // a switch away from a 256-point entry, and a register read under test_mode.
+  // Cases the other runs leave out: a lane that starts one period late with lane 3 off, decimation 4 by
+  // both codes, a switch away from a 256-point entry, a register read under test_mode, and mode requests
+  // that must wait across a lane restart or with no lane enabled.
   task automatic test_corner_cases();
-    watchdog_ns = 36000.0;
+    int switches;
+    watchdog_ns = 45000.0;
     release_resets();
 
     // Late lane and disabled lane
@@ -1604,6 +1619,14 @@ module marshfield_dfe_tb;
 
     // Decimation 4
     start_epoch(make_entry(32'h0A6A_AAAB, 2, 2, 4, 16, 16), 4'hF, 1'b0, 1'b1);
+    traffic_set(TRAFFIC_HALF);
+    #3000;
+    drain(400);
+    epoch_end();
+
+    // Decimation code 3
+    start_epoch(make_entry(32'h0A6A_AAAB, 3, 3, 4, 16, 16), 4'hF, 1'b0, 1'b1);
+    cfg_expect(ADDR_TABLE + 16'(16 * control_numerology + 4), 32'h33, 32'hFFFF_FFFF, "DECIM with code 3");
     traffic_set(TRAFFIC_HALF);
     #3000;
     drain(400);
@@ -1633,6 +1656,54 @@ module marshfield_dfe_tb;
     test_mode = 1'b0;
     #200;
     cfg_expect(ADDR_ID, ID_VALUE, 32'hFFFF_FFFF, "ID after test_mode");
+
+    // Leaving test_mode at several phases of pll_a
+    // Each exit lands a different number of scan_clk periods later, so the last scan pulse ends at a new
+    // pll_a phase every time. The clock monitors check every pulse that follows.
+    for (int k = 0; k < 8; k++) begin
+      test_mode = 1'b1;
+      #(100.0 + 10.0 * real'(k));
+      test_mode = 1'b0;
+      #100;
+    end
+    cfg_expect(ADDR_ID, ID_VALUE, 32'hFFFF_FFFF, "ID after leaving test_mode eight times");
+
+    // Mode N request across a lane restart
+    // The stream keeps 640 Msps without a gap, so the request must stay pending on pll_a. The data of the
+    // restarted lanes is not compared, because words of the old start are still in the FIFOs.
+    start_epoch(entry_245(4, 20, 24), 4'hF, 1'b1, 1'b1);
+    traffic_set(TRAFFIC_FULL);
+    #1000;
+    control_write(4'hF, 1'b0, control_numerology);
+    cfg_expect(ADDR_STATUS, 32'h3, 32'h3, "STATUS after a mode N request at 640 Msps");
+    #500;
+    epoch_cut();
+    epoch_end();
+    switches = clock_switch_time.size();
+    traffic_lanes = 4'h7;
+    control_write(4'h7, 1'b0, control_numerology);
+    lane_expected = 4'h7;
+    #1500;
+    cfg_expect(ADDR_STATUS, 32'h3, 32'h3, "STATUS 1.5 us after a lane restart with mode N pending at 640 Msps");
+    if (clock_switch_time.size() != switches)
+      fail("core_clk left pll_a at a lane restart while 640 Msps arrives");
+    expect_no_drops("a lane restart with mode N pending at 640 Msps");
+    traffic_set(TRAFFIC_HALF);
+    wait_status(32'h3, 32'h0, 20000.0, "mode N after the deframer moved to 320 Msps");
+    drain(400);
+    traffic_lanes = 4'hF;
+
+    // Mode W request with no lane enabled
+    control_write(4'h0, 1'b0, control_numerology);
+    lane_expected = 4'h0;
+    switches = clock_switch_time.size();
+    control_write(4'h0, 1'b1, control_numerology);
+    #1000;
+    cfg_expect(ADDR_STATUS, 32'h2, 32'h3, "STATUS 1 us after a mode W request with no lane enabled");
+    if (clock_switch_time.size() != switches)
+      fail("core_clk switched on a mode request with no lane enabled");
+    control_write(4'h0, 1'b0, control_numerology);
+    cfg_expect(ADDR_STATUS, 32'h0, 32'h3, "STATUS after the mode W request was withdrawn");
   endtask
 
   // RUNS
