@@ -57,30 +57,59 @@ set swept [lsort -command {apply {{a b} {
     return $order
 }}} $flops]
 
+# SYNCHRONIZER PAIRS
+# A synchronizer's first stage goes into the chain just ahead of its second stage, so
+# that its output feeds the next flop and nothing else, and no chain ends on it.
+proc register_name {inst} {
+    regsub {\$.*$} [$inst getName] {} name
+    return $name
+}
+set second_stages {}
+foreach flop $swept {
+    set name [register_name [lindex $flop 0]]
+    if {[string match *second_stage* $name]} { dict set second_stages $name 1 }
+}
+set pairs {}
+set paired {}
+foreach flop $swept {
+    set name [register_name [lindex $flop 0]]
+    if {[string match *first_stage* $name]} {
+        set partner [string map {first_stage second_stage} $name]
+        if {![dict exists $second_stages $partner]} { error "first stage $name has no second stage" }
+        dict set pairs $partner $flop
+        continue
+    }
+    lappend paired $flop
+}
+set swept {}
+foreach flop $paired {
+    set name [register_name [lindex $flop 0]]
+    if {[dict exists $pairs $name]} { lappend swept [dict get $pairs $name] }
+    lappend swept $flop
+}
+if {[llength $swept] != $flop_count} { error "pairing lost flops: [llength $swept] of $flop_count" }
+
+# A cut never falls between the two stages of a synchronizer.
 set chain_count 8
 set chains {}
+set first 0
 for {set chain 0} {$chain < $chain_count} {incr chain} {
-    set first [expr {$chain * $flop_count / $chain_count}]
     set last [expr {($chain + 1) * $flop_count / $chain_count - 1}]
+    if {[string match *first_stage* [register_name [lindex $swept $last 0]]]} { incr last }
     lappend chains [lrange $swept $first $last]
+    set first [expr {$last + 1}]
 }
 
 # GROUP BY TREE
 # Within a run the deframer and register-port flops go first, each group in sweep
-# order, so that a chain changes tree at most twice. A chain must not end on the first
-# stage of a synchronizer, so such a flop moves one place up.
+# order, so that a chain changes tree at most twice. Both stages of a synchronizer are
+# on one tree and stay side by side.
 proc group_by_tree {run} {
     set ordered {}
     foreach tree {dfr cfg core} {
         foreach flop $run {
             if {[lindex $flop 1] eq $tree} { lappend ordered $flop }
         }
-    }
-    set last [llength $ordered]
-    incr last -1
-    while {$last > 0 && [string match *first_stage* [[lindex $ordered $last 0] getName]]} {
-        set ordered [lreplace $ordered $last-1 $last [lindex $ordered $last] [lindex $ordered $last-1]]
-        incr last -1
     }
     return $ordered
 }
@@ -178,4 +207,16 @@ foreach net [lsort -unique $tie_nets] {
         odb::dbNet_destroy $net
     }
 }
+# A scan input that placement left without a port buffer gets one now.
+foreach port [get_ports scan_in*] {
+    set buffered 0
+    foreach pin [get_pins -quiet -of_objects [get_nets -of_objects $port]] {
+        if {[string match BUF* [get_property [get_cells -of_objects $pin] ref_name]]} { set buffered 1 }
+    }
+    if {!$buffered} {
+        insert_buffer -buffer_cell $port_buffer -net [get_nets -of_objects $port] \
+            -buffer_name scan_in_buffer -net_name scan_in_net
+    }
+}
+
 puts "SCAN stitched $chain_count chains, $lockups lockup latches"

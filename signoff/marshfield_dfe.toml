@@ -44,6 +44,43 @@ what = "latch"
 names = ["scan_lockup_*"]
 reason = "lockup latches where a scan chain passes from one clock tree to another"
 
+[[allow]]
+what = "unread_input"
+names = ["cfg_addr[0]", "cfg_addr[1]"]
+reason = "registers are 32-bit words at byte addresses, so the two low address bits are ignored"
+
+# CROSSINGS
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["g_lane[*].u_lane.u_fifo.write_gray", "g_lane[*].u_lane.u_fifo.read_gray", "g_lane[*].u_lane.u_fifo.drop_gray", "u_cfg_port.transfer_request", "u_registers.acknowledge", "u_sequencer.select_a", "u_clock_mux.g_leg[*].u_status.u_status"]
+reason = "Gray-coded FIFO pointers and drop counters, the register port's request and acknowledge levels, the mux select and each mux leg's gate status, each into a two-stage synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_cfg_port.transfer_write", "u_cfg_port.transfer_address", "u_cfg_port.transfer_wdata"]
+reason = "held by the register port while its request is high, and taken by the core only after the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_registers.transfer_rdata"]
+reason = "held by the core while its acknowledge is high, and taken by the register port only after the synchronized acknowledge"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_dfr_n", "rst_cfg_n"]
+reason = "each reset port is released through the two-stage reset synchronizer of its own domain"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_core_reset_sync.u_sync.g_async.g_bit[0].u_second", "u_dfr_reset_sync.u_sync.g_async.g_bit[0].u_second"]
+reason = "a domain's synchronized reset is seen by the other domains through their own reset synchronizers"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_core_n"]
+reason = "besides the core reset synchronizer, rst_core_n clears the clock mux leg flops and the mux select asynchronously, because a leg whose PLL is stopped cannot be cleared synchronously"
+
 # PORT ENVIRONMENT
 # Clocks come from the BUFx8 that ends the modem's clock spine, data from a BUFx4 of the
 # neighbouring block; every output sees a BUFx4 input and about 50 um of wire.
