@@ -49,8 +49,12 @@ set_false_path -hold -from [get_clocks pll_b] -to [get_clocks pll_a]
 
 # SCAN LOCKUPS
 # A lockup latch hands a scan chain from one clock tree to the next and feeds only a
-# scan input. Shift, where one clock drives every tree, times that step. In the
-# functional modes the scan inputs are deselected, so the latch's path into another
-# clock is left out.
+# scan input, which the functional modes deselect. Only shift, where one clock
+# drives every tree, times that step with hold. Here the path is bounded like the
+# other crossings, at the core period, the fastest clock that a chain reaches.
 set lockups [get_cells -quiet scan_lockup_*]
-if {[llength $lockups]} { set_false_path -from $lockups }
+if {[llength $lockups]} {
+    set_max_delay -ignore_clock_latency $period(core_clk) -from $lockups
+    # Same crossing, no phase relation for hold.
+    set_false_path -hold -from $lockups
+}

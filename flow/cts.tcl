@@ -12,6 +12,18 @@ clock_tree_synthesis -buf_list $cts_buffers -root_buf $cts_root_buffer -no_gate_
     -max_skew $cts_max_skew -apply_ndr none
 estimate_parasitics -placement
 
+# SCAN LEG
+# The scan clock is held off in the mode that the trees are built in, so its leg flops
+# in the mux get no tree. One buffer drives their clock pins, for a sharp edge.
+set scan_leg_pins [get_pins -of_objects [get_cells {u_clock_mux.g_leg\[2\].*}] \
+    -filter "direction == input && (name == CLK || name == A)"]
+set scan_leg_pins [lmap pin $scan_leg_pins {
+    if {[get_name [get_nets -of_objects $pin]] ne [get_name [get_nets -of_objects [get_ports clk_scan]]]} continue
+    set pin
+}]
+insert_buffer -buffer_cell $scan_leg_buffer -load_pins $scan_leg_pins -buffer_name scan_leg_clock -net_name scan_leg_clock
+puts "TREE scan leg: one buffer drives [llength $scan_leg_pins] clock pins"
+
 # TRUNK RULE
 # The root net of each tree and the nets of the buffers that it drives run at double
 # spacing and at the next width that the kit's width table allows above the minimum,

@@ -51,6 +51,7 @@ set cts_root_buffer BUFx16f_ASAP7_75t_SL
 set cts_wire_layer M5
 set cts_max_skew 20                   ;# ps, against 60 at sign-off
 set trunk_width {M4:M5 0.12 M6:M7 0.16}
+set scan_leg_buffer BUFx4_ASAP7_75t_SL
 set clock_out_delay_cell BUFx4_ASAP7_75t_SL
 set clock_out_tolerance 10            ;# ps
 set tree_delay_cell BUFx2_ASAP7_75t_R
