@@ -37,6 +37,7 @@ Clock mux            ``dfe_clock_mux``              1          pll_a, pll_b, sca
 ==================== ============================== ========== ======================= ===============================================
 
 Every kit cell and macro is instantiated behind a wrapper: ``dfe_clock_gate``,
+``dfe_clock_or``, ``dfe_gate_status`` (falling-edge status of a mux leg),
 ``dfe_sync`` (two stages, with or without asynchronous clear),
 ``dfe_reset_sync``, ``dfe_sram_256x64``, ``dfe_regfile_64x64`` and
 ``dfe_test_clock_mux``. The write sides of the FIFOs, the common timestamp
@@ -68,7 +69,7 @@ rate:
 A full FIFO (64 words) drains in 64 / 65 Msps = 985 ns in W and
 64 / 48.64 Msps = 1.32 us in N. A lane that stops reading overflows an empty
 FIFO after 64 x 1.5625 ns = 100 ns in W and 200 ns in N. The core clock pause
-at a mode switch (Clock mux) is at most 4.1 ns, which is 3 words at 640 Msps.
+at a mode switch (Clock mux) is at most 7.1 ns, which is 5 words at 640 Msps.
 
 Downstream of the FIFO the rate only falls. The Farrow gives at most one
 output per post-decimation sample, so the aligner writes at most one sample
@@ -90,8 +91,8 @@ reset.
 The storage is one ``dfe_regfile_64x64`` of 64 entries, read data one cycle
 after the read enable. Pointers are 7-bit Gray codes crossed by two-stage
 synchronizers in each direction. The lane reads a word only when the FIFO is
-not empty, the lane is running or priming, and the aligner's free space is at
-least 48 samples (Overlap buffers).
+not empty, the lane is running or priming and not restarting, and the
+aligner's free space is at least 48 samples (Overlap buffers).
 
 The spacing of sample n is ts(n) - ts(n-1) modulo 2^16. A sample is spaced 2
 if its spacing is 2 or more, and spaced 1 otherwise. The first sample after a
@@ -143,18 +144,46 @@ them. We take the centre tap so that dec 1 and dec 2 have the same centre and
 the three paths can share one fixed latency from input acceptance, so
 post-decimation samples leave in the order of their inputs.
 
-The code used for the output produced by input n is the current numerology
-entry's ``dec_w`` if input n is spaced 1, and ``dec_n`` if it is spaced 2.
-The choice is made per sample from the timestamps, so the decimation follows
-the deframer's rate change wherever it falls (second review, case 3). A
-numerology switch changes the entry for outputs of inputs accepted after the
-Farrow has decided the last output of the old slot.
+Each input is given a code when it is accepted. The code is the current
+numerology entry's ``dec_w`` if the input is spaced 1 and ``dec_n`` if it is
+spaced 2. The choice is made per sample from the timestamps, so the decimation follows the
+deframer's rate change wherever it falls (second review, case 3). A
+post-decimation sample takes the path of the input whose time it carries:
 
-Where the path changes to or from dec 4, the post-decimation times show a gap
-or an overlap of up to 10 inputs, and the stage whose input rate changed sees a
-mix of both rates for 10 inputs. A few Farrow outputs are then interpolated
-across the gap or repeated at mu = 0. Their positions on the output grid are
-unaffected.
+* dec 1 and dec 2 follow the code of the stage-1 centre x[n-5],
+* dec 4 gives an output only when both its stage-2 centre x[n-15] and the
+  stage-1 centre x[n-5] have the dec 4 code.
+
+The half-band keeps the code of each of the last 15 inputs for this. The first
+input after a restart takes the code of the second, because its own spacing
+reaches back across the restart.
+
+The parity of dec 2 and dec 4 restarts at every path change. The first sample
+on a path is given at once, the following ones alternate as usual, and the
+last one before a change is given regardless of parity. Whether the next
+centre changes path is known from the codes already in the tap line (x[n-4]
+for dec 2, x[n-3] and x[n-13] for dec 4). With entry 1, for example, centre
+times 212 (dec 1) and then 213, 214, 215 (dec 2) give the samples 212, 213 and
+215 at a step from 320 to 640 Msps. Centre times 302, 303, 304 (dec 2) and
+then 306, 308 (dec 1) give 303, 304 and 306 at a step down.
+
+At every change between dec 1 and dec 2 the old and the new path share the
+stage-1 centre, and the gap between two post-decimation samples is at most the
+longer of the two paths' periods. A change into dec 4
+pauses the outputs for 10 inputs while the stage-2 centre catches up, and the
+times stay continuous. A change from dec 4 to dec 1 or dec 2 is the exception.
+The dec 4 path stops when x[n-5] takes the new code, and its own centre is 10
+inputs older at that point. With entry 0 at a step from 640 to 320 Msps the
+last dec 4 centre is x[J-10] or x[J-11], where x[J] is the last 640 Msps input,
+and the first dec 2 centre is x[J+1], so the gap is 12 or 13 dfr periods
+against an output period of 5.2. A few Farrow outputs after that change are
+taken at mu = 0 until the grid catches up. In every case the stage whose input
+rate changed sees a mix of both rates for 10 inputs.
+
+A numerology switch changes the entry for the codes of inputs accepted after
+the Farrow has decided the last output of the old slot. The new decimation
+reaches the Farrow with the first sample whose centre was accepted after that
+decision.
 
 Farrow resampler
 ----------------
@@ -205,6 +234,15 @@ sample enters the tap line of a running lane, the Farrow decides once:
 The compare, add and reload mux form the only loop in the lane, and they
 close in one cycle. A decision that outputs gives a one-cycle ``tick`` to the
 framer.
+
+A post-decimation gap t2 - t1 that is wider than the step holds more than one
+output time, and the Farrow can give only one of them, so tau falls behind t1
+and the next outputs are taken at mu = 0. The path rule of the half-band keeps
+every gap at a change between dec 1 and dec 2 within the longer of the two
+paths' periods, and an entry is usable in a mode only if its step is at least
+that mode's period (Numerology table). Such a change therefore never makes tau
+fall behind. The change from dec 4 to dec 1 or dec 2 can (Half-band
+decimator).
 
 The step is held in dfr_clk periods of output time. This departs from the
 architecture plan (Rates and pipeline), which holds the ratio of input to
@@ -457,24 +495,43 @@ cfg_clk each pass a ``dfe_test_clock_mux`` that selects scan_clk under
 ``dfe_clock_mux`` has three legs, for pll_a, pll_b and scan_clk. Each leg is a
 ``dfe_clock_gate`` whose enable comes from a two-stage synchronizer in the
 leg's own clock, and one OR gate merges the legs. Leg x enables only when it
-is wanted and both other legs' enables are seen low through two-stage
-synchronizers in clock x:
+is wanted and both other legs are seen closed through two-stage synchronizers
+in clock x:
 
 * want_s = test_mode
 * want_a = !test_mode & select_a
 * want_b = !test_mode & !select_a
 
-A clock gate passes only whole pulses and a leg opens only after the others
-are seen closed, so the shortest core_clk pulse is a whole high phase of
-pll_a, half its period. The leg flops and their synchronizers are cleared
+A leg is seen closed by its gate status, not by its enable. The clock gate
+takes its enable on the falling edge, so a gate whose enable falls at a rising
+edge still passes the high phase that follows. The status is the enable taken
+again on that same falling edge (``dfe_gate_status``, an inverter and an
+asynchronously cleared flop), so it shows exactly what the gate's latch holds,
+and the other legs synchronize it.
+
+Each gate passes only whole pulses and no leg opens before the others are
+closed, so the shortest core_clk pulse is a whole high phase of pll_a, half
+its period (354.5 ps). The mux keeps this rule only if a want holds until its
+leg has opened and been seen open. select_a moves only at slot edges, which
+are far apart. ``test_mode`` must stay at each level for at least 100 ns (ten
+scan_clk periods), because the scan leg can take its request up to about 60 ns
+after ``test_mode`` rises, and a shorter level could then open two legs. The
+leg flops, their synchronizers and the status flops are cleared
 asynchronously by ``rst_core_n`` and are not scanned, because a leg whose PLL
 is stopped cannot be cleared synchronously (design review, DR4).
 
-A switch changes select_a at a core_clk edge. The old leg's synchronizer
-closes it after two cycles of the old clock, and the new leg sees it closed and
-gives its first edge two to three cycles of the new clock later. The pause
-from the last old edge to the first new one is 2.7 to 4.1 ns for W to N and
-1.4 to 2.1 ns for N to W. ``clk_core_out`` pauses with it.
+A switch changes select_a at a core_clk edge. The old leg's enable falls two
+to three cycles of the old clock later, and its gate closes half an old period
+after that. The new leg sees the closed status after two to three of its own
+cycles, and its enable rises two cycles later. The gate then opens at the next
+falling edge, so the first new rising edge follows one new period after the
+enable. From the last old rising edge, the pause to the first new one is half
+an old period plus four to five new periods:
+
+* W to N: 0.35 + 4 x 1.356 to 0.35 + 5 x 1.356, that is 5.8 to 7.1 ns
+* N to W: 0.68 + 4 x 0.709 to 0.68 + 5 x 0.709, that is 3.5 to 4.2 ns
+
+``clk_core_out`` pauses with it.
 
 select_a is a core_clk flop in the sequencer that ``rst_core_n`` clears
 asynchronously to 0, so the block always starts on pll_b (design review, DR3).
@@ -482,24 +539,64 @@ Mode requests come from CONTROL:
 
 * N to W: select_a goes to 1 at the next reader slot edge (the common start of
   window 0 of a slot).
-* W to N: select_a goes to 0 at the first reader slot edge at which the last
-  sample read by every enabled lane was spaced 2, that is, once the deframer
-  runs at 320 Msps.
+* W to N: select_a goes to 0 at the first reader slot edge after every
+  enabled lane has read a spaced-2 sample since the request, that is, once
+  the deframer runs at 320 Msps.
+
+A request stays pending until a slot edge in every case, also while the lanes
+are restarting or priming. With no lane enabled there is no slot edge, and a
+mode request waits.
+
+For W to N only samples read while the lanes run are counted, and a restart
+clears what was counted. A lane reads no FIFO word during the three restart
+cycles, so the words in its FIFO stay for the new start. Its first read after
+a restart can still be spaced 2, for example after words were dropped on a
+full FIFO, and counting that read would move the core to pll_b while 640 Msps
+still arrives. The first read comes while the lane primes, which is always
+before the lanes run.
 
 The core is therefore on pll_a whenever 640 Msps arrives, provided software
 moves the deframer to 640 Msps only after STATUS shows mode W (Interface
 notes, Mode switch sequence). A request for W while PLL A is stopped stops
-core_clk until ``rst_core_n``. With no lane enabled there is no slot edge, and a
-mode request waits.
+core_clk until ``rst_core_n``.
 
-``clk_core_out`` is the core_clk root (the mux output through one buffer) on
-the east edge, so that the FFT engine runs on the edges that launch and capture
-the FFT port, across a switch too (design review, DR8). It must be balanced
-with the FFT port flops, and their offset must be limited in every mode and
-corner, because the FFT engine times the port against ``clk_core_out`` and not
-against the inner tree (second review, case 4). In the hand-off timing model
-the ``fft_`` delays are referred to ``clk_core_out``. The limit is set with
-the clock tree and is checked after it, and neither exists yet.
+The deframer's step from 320 to 640 Msps after an N to W switch falls where
+software places it, usually inside a window. Where the spaced-1 code of the
+entry gives a different decimation from the spaced-2 code (entries 0 and 1 of
+the reset table), the path changes at the step. The decimator takes the path
+from the centre tap and restarts its parity there (Half-band decimator), so on
+entry 1 no post-decimation gap is wider than 2 dfr periods and tau never falls
+behind t1. What is left is the error of the half-band taps that span both
+rates. The bench's tone check gives, as the worst timing error over all
+lanes:
+
+=========================== ====================== =======================
+Bench run                   Output samples         Share of the limit
+=========================== ====================== =======================
+mode_switch, seed 4         0.0050                 0.32
+numerology, seed 5          0.0017                 0.11
+=========================== ====================== =======================
+
+With the path taken from the newest input, as first built, both runs failed
+at 0.060 output samples (3.85 of the limit), where the centre tap ran through
+the last 320 Msps inputs at two inputs per output and left gaps of 4 dfr
+periods. The requirement of timing continuous to 1/64 sample across a mode
+switch is met in these runs. It is not met on an entry that uses dec 4 at
+640 Msps and dec 1 or dec 2 at 320 Msps (entry 0) at a step from 640 to
+320 Msps (Half-band decimator), and no bench run switches modes on such an
+entry.
+
+``clk_core_out`` leaves the east edge from a sink of the core tree, through
+its own port buffer, so that the FFT engine runs on the edges that launch and
+capture the FFT port, across a switch too (design review, DR8). The FFT engine
+is therefore one more sink of core_clk. The arrival of ``clk_core_out`` must lie
+within 60 ps, the core_clk skew limit, of the mean, the earliest and the latest
+core_clk arrival at the FFT port registers (those that drive ``fft_valid``,
+``fft_symbol`` and ``fft_data`` and those that capture ``fft_ready``,
+``fft_ta_valid`` and ``fft_ta_data``), in modes w and n at SS and FF (second
+review, case 4). In shift the tester drives that port, so the offset is only
+reported there. In the hand-off timing model the ``fft_`` delays are referred
+to ``clk_core_out``.
 
 Sign-off uses three modes on the one routed database:
 
@@ -643,31 +740,58 @@ stay within 3 % per rail at SS, with 3 mW per SRAM and 2 mW per register file.
 Clock tree
 ----------
 
-The core tree has about 19,000 flop sinks and 20 macro clock pins. Skew must
+The core tree has about 16,000 flop sinks and 20 macro clock pins. Skew must
 stay within 60 ps per clock per mode and insertion delay within 380 ps from the
-pin at SS, mux included. The farthest sink is about 330 um of wire from the
-clock pins, so the insertion delay is budgeted by stage: pin to mux 40 ps, mux
-80 ps, trunk 120 ps, clock gate and branch 80 ps, leaves 60 ps. The mux sits
-at the centre of the south band and drives an M7 trunk up the middle of the die
-to a balanced tree over the stripes, with the root nets on a double-width,
-double-spacing rule. Clock buffers, gates and the mux may use SLVT cells.
-There is one clock-gate level on any branch. The lane and aligner gates head
-their branches, and their test enable is ``scan_en``.
+pin at SS, mux included. Skew is the spread of the arrivals of a clock's edge at
+the register and macro clock pins of its tree, in the early and in the late
+analysis, whichever is wider. The mux's own leg flops sit ahead of the tree and
+are reported apart. The farthest sink is about 330 um of wire from the clock
+pins, so the insertion delay is budgeted by stage: pin to mux 40 ps, mux 80 ps,
+trunk 120 ps, clock gate and branch 80 ps, leaves 60 ps. The mux sits at the
+centre of the south band and drives the trunk up the middle of the die to a
+balanced tree over the stripes. The root nets run at double spacing and at the
+next width that the kit's width table allows above the minimum (0.12 um on M4
+and M5, 0.16 um on M6 and M7), because twice the minimum width is not in that
+table. Clock buffers, gates and the mux may use SLVT cells. There is one
+clock-gate level on any branch. The lane and aligner gates head their
+branches, and their test enable is ``scan_en``.
 
 The dfr_clk tree runs up the west edge to the register files and write sides,
 and the cfg_clk tree stays in the south band. Under scan_clk all three trees
-must arrive within the hold margin of each other, so that shift needs no hold
-buffers between domains.
+must arrive within the skew limit of each other, so that shift needs no hold
+buffers between trees. Both smaller trees are therefore delayed at their roots
+to the mean latency of the core tree at the FFT port registers, and in shift the
+three trees together are held to the 60 ps skew limit.
 
 Test
 ----
 
-Full scan uses eight balanced chains of about 2,500 flops, stitched by location
+Full scan uses eight balanced chains of about 2,000 flops, stitched by location
 over the whole core, so there are eight chains for any lane count (design
-review, DR11). A chain that crosses clock domains gets a lockup latch, and no
-chain ends on the first stage of a synchronizer. The unscanned flops are the
-reset synchronizers, the mux legs and their synchronizers. The scan ports are
-in the RTL with ``scan_out`` tied low until stitching.
+review, DR11). The core is swept in bands from the south edge and the sweep is
+cut into eight runs of equal length. Within a run the flops of the dfr_clk and
+cfg_clk trees go first, so that a chain changes tree at most twice, and a
+lockup latch (transparent while its clock is low) on the launching flop's clock
+sits at each change. The first stage of a synchronizer always stands just ahead
+of its second stage, so that its output feeds that flop and nothing else and no
+chain ends on it. The ASAP7 scan flop has only an inverted output, so every
+flop of a chain inverts and a lockup latch does not. ``scan_out`` is the last
+flop's output through an AND with ``test_mode``, so that it stays low outside
+test, as in the RTL, and is never unknown after reset.
+
+These flops are not scanned, because they have an asynchronous clear, which
+the ASAP7 scan flop lacks:
+
+====================================================  =============================================
+Flops                                                 Reason
+====================================================  =============================================
+``u_core_reset_sync``, ``u_dfr_reset_sync``,          reset synchronizers, asserted asynchronously
+``u_cfg_reset_sync``, ``u_core_reset_sync_cfg``       and released by ``test_mode`` in test
+``u_clock_mux.g_leg[*].u_enable``, ``u_others``,      mux leg enables, synchronizers and gate
+``u_status``                                          status, cleared while a PLL may be stopped
+``u_sequencer.select_a``                              mux select, cleared to pll_b while pll_a may
+                                                      be stopped
+====================================================  =============================================
 
 Timing-critical paths
 ---------------------

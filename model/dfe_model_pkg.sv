@@ -116,8 +116,11 @@ package dfe_model_pkg;
     dfe_taps_t y_i;
     dfe_taps_t y_q;
     bit [15:0] y_t [11];
+    int        x_dec [16];      // decimation code of each input, newest first
     int        count;
     int        y1_count;
+    bit        half_held;       // the previous input gave a dec 2 output
+    bit        quarter_held;    // the previous stage 2 sample gave a dec 4 output
 
     function new();
       restart();
@@ -132,14 +135,24 @@ package dfe_model_pkg;
         y_q[k] = 0;
         y_t[k] = 0;
       end
+      for (int k = 0; k < 16; k++)
+        x_dec[k] = 0;
       count = 0;
       y1_count = 0;
+      half_held = 0;
+      quarter_held = 0;
     endfunction
 
-    // Returns 1 when the path selected by dec produces a sample for this input.
+    // Returns 1 when this input gives a post-decimation sample. An output takes the code of the
+    // input whose time it carries, x[n-5], and dec 4 also needs it at x[n-15]. The first input
+    // after a restart takes the code of the second, because its spacing reaches back across the restart.
     function bit push(longint in_i, longint in_q, bit [15:0] in_t, int dec,
                       output longint out_i, output longint out_q, output bit [15:0] out_t);
       bit produced;
+      bit half_next;
+      bit half_now;
+      bit quarter_next;
+      bit quarter_now;
       longint y1_i;
       longint y1_q;
       bit [15:0] y1_t;
@@ -153,28 +166,37 @@ package dfe_model_pkg;
         x_q[k] = x_q[k-1];
         x_t[k] = x_t[k-1];
       end
+      for (int k = 15; k > 0; k--)
+        x_dec[k] = x_dec[k-1];
       x_i[0] = in_i;
       x_q[0] = in_q;
       x_t[0] = in_t;
+      x_dec[0] = dec;
+      if (count == 1)
+        x_dec[1] = dec;
 
-      if (dec == 0 && count >= 5) begin
+      if (count >= 5 && x_dec[5] == 0) begin
         out_i = x_i[5];
         out_q = x_q[5];
         out_t = x_t[5];
         produced = 1;
       end
 
-      // Stage 1 gives y1 only on odd counts from 5 on, and stage 2 numbers y1 from 0 at the first one.
+      half_next = x_dec[4] == 1;
+      half_now = count >= 5 && x_dec[5] == 1 && (!half_held || !half_next);
+      half_held = half_now;
+      if (half_now) begin
+        out_i = dfe_halfband_fir(x_i);
+        out_q = dfe_halfband_fir(x_q);
+        out_t = x_t[5];
+        produced = 1;
+      end
+
+      // Stage 1 feeds stage 2 on odd counts from 5 on, and stage 2 numbers y1 from 0 at the first one.
       if (count % 2 == 1 && count >= 5) begin
         y1_i = dfe_halfband_fir(x_i);
         y1_q = dfe_halfband_fir(x_q);
         y1_t = x_t[5];
-        if (dec == 1) begin
-          out_i = y1_i;
-          out_q = y1_q;
-          out_t = y1_t;
-          produced = 1;
-        end
         for (int k = 10; k > 0; k--) begin
           y_i[k] = y_i[k-1];
           y_q[k] = y_q[k-1];
@@ -183,13 +205,14 @@ package dfe_model_pkg;
         y_i[0] = y1_i;
         y_q[0] = y1_q;
         y_t[0] = y1_t;
-        if (y1_count % 2 == 1) begin
-          if (dec == 2 && y1_count >= 5) begin
-            out_i = dfe_halfband_fir(y_i);
-            out_q = dfe_halfband_fir(y_q);
-            out_t = y_t[5];
-            produced = 1;
-          end
+        quarter_next = x_dec[3] == 2 && x_dec[13] == 2;
+        quarter_now = y1_count >= 5 && x_dec[5] == 2 && x_dec[15] == 2 && (!quarter_held || !quarter_next);
+        quarter_held = quarter_now;
+        if (quarter_now) begin
+          out_i = dfe_halfband_fir(y_i);
+          out_q = dfe_halfband_fir(y_q);
+          out_t = y_t[5];
+          produced = 1;
         end
         y1_count++;
       end

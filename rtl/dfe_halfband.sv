@@ -63,20 +63,6 @@ module dfe_halfband (
   logic [2:0] half_count;
   logic       input_real;
   logic       makes_half;
-  logic       makes_quarter;
-  logic [1:0] path;
-
-  always_comb begin
-    input_real = input_count >= 3'd5;
-    makes_half = input_real & input_count[0];
-    makes_quarter = makes_half & (half_count >= 3'd5) & half_count[0];
-    path = (in_dec == 2'd0) ? PATH_DIRECT : (in_dec == 2'd1) ? PATH_HALF : PATH_QUARTER;
-    case (path)
-      PATH_DIRECT: in_produces = in_valid & input_real;
-      PATH_HALF: in_produces = in_valid & makes_half;
-      default: in_produces = in_valid & makes_quarter;
-    endcase
-  end
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -86,6 +72,54 @@ module dfe_halfband (
       input_count <= (input_count == 3'd7) ? 3'd6 : input_count + 3'd1;
       if (makes_half) begin
         half_count <= (half_count == 3'd7) ? 3'd6 : half_count + 3'd1;
+      end
+    end
+  end
+
+  // PATH CHOICE
+  // An output follows the code of the input whose time it carries (code_line[k] is x[n-1-k]).
+  // Dec 2 and dec 4 give their first output at once and their last one regardless of parity,
+  // so that a path change leaves no gap wider than either period. The first input after a
+  // restart takes the code of the second, because its spacing reaches back across the restart.
+  logic [1:0] code_line [15];
+  logic [1:0] input_code;
+  logic [1:0] path;
+  logic       half_held;       // previous input gave a dec 2 output
+  logic       quarter_held;    // previous stage-two sample gave a dec 4 output
+  logic       makes_direct;
+  logic       makes_half_output;
+  logic       makes_quarter;
+
+  always_comb begin
+    input_code = (in_dec == 2'd0) ? PATH_DIRECT : (in_dec == 2'd1) ? PATH_HALF : PATH_QUARTER;
+    input_real = input_count >= 3'd5;
+    makes_half = input_real & input_count[0];
+    path = code_line[4];
+    makes_direct = input_real & (path == PATH_DIRECT);
+    makes_half_output = input_real & (path == PATH_HALF)
+                      & (!half_held | (code_line[3] != PATH_HALF));
+    makes_quarter = makes_half & (half_count >= 3'd5)
+                  & (path == PATH_QUARTER) & (code_line[14] == PATH_QUARTER)
+                  & (!quarter_held | (code_line[2] != PATH_QUARTER) | (code_line[12] != PATH_QUARTER));
+    in_produces = in_valid & (makes_direct | makes_half_output | makes_quarter);
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      for (int k = 0; k < 15; k++) begin
+        code_line[k] <= PATH_DIRECT;
+      end
+      half_held <= 1'b0;
+      quarter_held <= 1'b0;
+    end else if (in_valid) begin
+      code_line[0] <= input_code;
+      code_line[1] <= (input_count == 3'd1) ? input_code : code_line[0];
+      for (int k = 2; k < 15; k++) begin
+        code_line[k] <= code_line[k-1];
+      end
+      half_held <= makes_half_output;
+      if (makes_half) begin
+        quarter_held <= makes_quarter;
       end
     end
   end
@@ -221,6 +255,16 @@ module dfe_halfband (
     first_result = saturate(first_sum);
   end
 
+  // Dec 2 outputs can come from any input, so the stage-one result is delayed to the output
+  // cycles (I in 6, Q in 7) instead of being read from the stage-two taps.
+  logic signed [23:0] half_delay [3];
+
+  always_ff @(posedge clk) begin
+    half_delay[0] <= first_result;
+    half_delay[1] <= half_delay[0];
+    half_delay[2] <= half_delay[1];
+  end
+
   // STAGE TWO TAPS
 
   logic signed [23:0] second_i [11];
@@ -299,8 +343,8 @@ module dfe_halfband (
           out_time <= first_time[moved_output_i[1] ? 7 : 5 + int'(moved_output_i[0])];
         end
         PATH_HALF: begin
-          out_i <= second_i[0];
-          out_time <= second_time[0];
+          out_i <= half_delay[2];
+          out_time <= first_time[moved_output_i[1] ? 7 : 5 + int'(moved_output_i[0])];
         end
         default: begin
           out_i <= second_result;
@@ -314,7 +358,7 @@ module dfe_halfband (
     if (slot_output[7]) begin
       case (slot_path[7])
         PATH_DIRECT: out_q <= first_q[5 + int'(moved_output_q)];
-        PATH_HALF: out_q <= second_q[0];
+        PATH_HALF: out_q <= half_delay[2];
         default: out_q <= second_result;
       endcase
     end

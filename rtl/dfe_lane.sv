@@ -89,7 +89,8 @@ module dfe_lane (
 
   // READ CADENCE
   // Priming keeps one word in flight at most, so the lane stops on exactly the
-  // fourth word that produces a sample.
+  // fourth word that produces a sample. No word is read during a restart, because
+  // the restart clears read_done and the word would be lost.
   logic       read_done;
   logic       word_valid;
   logic [2:0] produced_count;
@@ -97,7 +98,7 @@ module dfe_lane (
   logic       priming_open;
 
   assign priming_open = !run & (produced_count != 3'd4) & !read_done & !word_valid;
-  assign read_request = free_ok & !read_done & (run | priming_open);
+  assign read_request = free_ok & !read_done & !restart & (run | priming_open);
 
   always_ff @(posedge datapath_clock) begin
     if (restart) begin

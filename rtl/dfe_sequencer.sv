@@ -310,8 +310,8 @@ module dfe_sequencer #(
   assign slot_edge = start_window & all_slot_start;
   assign mode_change = mode_pending & slot_edge & (mode_request | all_spaced2);
 
-  // Spaced-2 reads count only while the lanes run. A lane drops the words read during
-  // its restart, so on gap-free traffic its first read while priming can look spaced 2.
+  // Spaced-2 reads count only while the lanes run. After an idle spell the first read
+  // while priming can look spaced 2 on gap-free traffic, so priming reads are ignored.
   always_ff @(posedge clock) begin
     if (reset | restart | !mode_pending | mode_request) begin
       spaced2_seen <= '0;
