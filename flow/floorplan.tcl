@@ -47,6 +47,12 @@ for {set round 0} {$round < 4} {incr round} {
 puts [format "OUTLINE cells %.1f um2, macros %.1f um2, taps %.1f um2, core %.3f x %.3f um" \
     $cell_area $macro_area $tap_total $core_width $core_height]
 
+# The core is the one fixed at RTL freeze. The derivation above is printed beside it,
+# with the utilization that this netlist starts at on the fixed core.
+lassign $frozen_core core_width core_height
+puts [format "OUTLINE fixed core %.3f x %.3f um, starting utilization %.1f%%" $core_width $core_height \
+    [expr {100.0 * ($cell_area + $macro_area + $tap_total) / ($core_width * $core_height)}]]
+
 set core_left $core_margin
 set core_bottom $core_margin
 set core_right [expr {$core_left + $core_width}]

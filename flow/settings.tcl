@@ -8,6 +8,7 @@ set dont_use_cells {*DFFHQx4* *DFFLQx4* *x1p*_ASAP7* *xp*_ASAP7*}
 
 # FLOORPLAN
 set start_utilization 0.62
+set frozen_core {162.216 243.270}     ;# um, fixed at RTL freeze from 62% on the frozen netlist
 set aspect 1.5                        ;# height over width
 set core_margin 2.16                  ;# die edge to core, 8 rows
 set south_band 14.04                  ;# shared logic band, 52 rows
