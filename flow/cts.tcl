@@ -89,9 +89,11 @@ puts [format "TREE clk_core_out %.1f ps after %d delay buffers, FFT port flops %
 
 # TREES UNDER THE SCAN CLOCK
 # In shift the scan clock drives all three trees, so the deframer and register-port
-# trees are brought up to the core tree's latency by buffers at their roots, and shift
-# then needs no hold buffers between trees. The core tree's latency is taken at the
-# FFT port flops, and each of the other trees' at all of its register and macro pins.
+# trees are brought up to the core tree's latency under the shift constraints, by
+# buffers at their roots, and shift then needs no hold buffers between trees. The
+# core tree's latency is taken at the FFT port flops, each of the others' at all of
+# its register and macro pins. The shift mode replaces the flow's constraints in this
+# session, which ends with legalization alone.
 proc clock_arrival {pin clock} {
     with_output_to_variable text [list report_arrival -digits 2 $pin]
     if {![regexp "\\($clock \\^\\)\\s+r\\s+(\[-0-9.\]+):(\[-0-9.\]+)" $text -> early late]} {
@@ -100,23 +102,31 @@ proc clock_arrival {pin clock} {
     expr {($early + $late) / 2.0}
 }
 
-proc tree_mean {clock} {
-    set pins [all_registers -clock [get_clocks $clock] -clock_pins]
-    set arrivals [lmap pin $pins { clock_arrival $pin $clock }]
+proc mean_arrival {pins clock} {
+    set arrivals [lmap pin $pins { clock_arrival [get_pins $pin] $clock }]
     expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}
 }
 
+set tree_pins {}
+foreach clock {dfr_clk cfg_clk} {
+    dict set tree_pins $clock [lmap pin [all_registers -clock [get_clocks $clock] -clock_pins] { get_full_name $pin }]
+}
+read_sdc -mode shift constraints/shift.sdc
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+set core_mean [mean_arrival $port_flops core_clk]
 foreach {clock root} {dfr_clk u_dfr_clock_mux.u_select cfg_clk u_cfg_clock_mux.u_select} {
     set root_net [get_nets -of_objects [get_pins $root/Y]]
+    set pins [dict get $tree_pins $clock]
     set added 0
-    while {[tree_mean $clock] < $flop_mean - $tree_tolerance && $added < 24} {
+    while {[mean_arrival $pins scan_clk] < $core_mean - $tree_tolerance && $added < 24} {
         insert_buffer -buffer_cell $tree_delay_cell -net $root_net \
             -buffer_name ${clock}_delay -net_name ${clock}_delay
         incr added
         estimate_parasitics -placement
     }
-    puts [format "TREE %s %.1f ps mean after %d delay buffers, core tree %.1f ps at the FFT port flops" \
-        $clock [tree_mean $clock] $added $flop_mean]
+    puts [format "TREE %s tree %.1f ps mean under scan_clk after %d delay buffers, core tree %.1f ps at the FFT port flops" \
+        $clock [mean_arrival $pins scan_clk] $added $core_mean]
 }
 
 # LEGALIZATION
@@ -125,7 +135,5 @@ check_placement
 estimate_parasitics -placement
 
 # REPORT
-report_clock_latency -clocks core_clk -digits 1
-report_worst_slack -max -digits 1
-report_worst_slack -min -digits 1
+report_clock_latency -digits 1
 write_stage cts_tree
