@@ -134,9 +134,10 @@ early: $(LAYOUT_DIR)/marshfield_dfe.placed.def
 	$(SIGNOFF) --early $(LAYOUT_DIR)/marshfield_dfe.placed.def
 
 # The routed layout against the checks that need no GDS: placement, macros, supplies,
-# routing, constraints and slack in every mode and corner.
+# routing and slack in every mode and corner. Unconstrained ends and constraints that
+# match nothing are judged by the early run on the placed DEF.
 routed: $(LAYOUT_DIR)/final.odb
-	$(SIGNOFF) --only lock,placement,macros,grid,routing,constrained,exceptions,slack --out build/signoff/routed
+	$(SIGNOFF) --only lock,placement,macros,grid,routing,slack --out build/signoff/routed
 
 layout-checks: check_floorplan check_floorplan_cases
 

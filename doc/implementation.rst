@@ -16,21 +16,25 @@ The outline follows from 62% starting utilization: standard cells, taps and
 macros over the core area at placement. The floorplan stage measures the
 synthesized netlist and counts every DFFHQN at the area of the SDFH that
 replaces it, because the scan swap runs before placement. Taps depend on the
-outline, so the stage finds the outline in a few rounds.
+outline, so the stage finds the outline in a few rounds. At RTL freeze the core
+was fixed from the frozen netlist (74,640 cells), and the stage now takes that
+core and prints its derivation beside it.
 
 =============================  ===============
 Quantity                       Value
 =============================  ===============
-Standard cells (scan flops)    11,900 um2
-Macros (16 SRAMs, 4 FIFOs)     12,172 um2
-Taps and end caps              210 um2
-Core at 62%                    39,174 um2
-Core width x height            161.57 x 242.46 um
-Die (2.16 um margin)           165.89 x 246.78 um
+Standard cells (scan flops)    12,095.3 um2
+Macros (16 SRAMs, 4 FIFOs)     12,172.2 um2
+Taps and end caps              210.2 um2
+Core at 62%                    39,462 um2
+Core width x height            162.216 x 243.270 um
+Die (2.16 um margin)           166.536 x 247.590 um
 =============================  ===============
 
-The figures come from ``make floorplan`` on the full RTL (``floorplan.log``,
-lines ``OUTLINE`` and ``IFP``). The margin of 2.16 um is eight rows and forty
+The figures come from ``make floorplan`` on the frozen RTL (``floorplan.log``,
+lines ``OUTLINE``). The core width is a whole number of sites (0.054 um) and
+the height a whole number of rows (0.27 um), with height over width as close
+to 1.5 as the grid allows. The margin of 2.16 um is eight rows and forty
 sites, so the core corner stays on both grids and the pins have room to reach
 the first rows.
 
@@ -52,8 +56,10 @@ line up, so their pins are on track.
   centred in the stripe. From west to east they are mirrored, upright,
   mirrored, upright, so each pair faces across its own channel and the backs of
   the two pairs meet in the middle.
-* The SRAM width (16.72 um) is no whole number of sites, so on the grid the
-  backs of the pairs stand 0.02 um apart. That gap gets a placement blockage.
+* The backs of the two pairs stand 0.27 um (five sites) apart, and the gap gets
+  a placement blockage. The macros' M4 obstructions reach their edges, and
+  backs that stood 0.02 um apart left four spacing markers on M4 in the first
+  detailed route (run 6).
 * East of the last SRAM a column of 16.2 um holds the egress flops beside their
   pins.
 
@@ -135,9 +141,34 @@ Scan
 Synthesis may not use DFFHQx4, so every register maps to a DFFHQN. After the
 grid, each DFFHQN becomes the SDFH of the same drive and flavor on the same D,
 CLK and QN nets, with SE on ``scan_en``. Until the chains are stitched, SI
-reads the flop's own QN, which loads QN as a chain will and needs no tie cells.
-The clock mux legs, their synchronizers, the reset synchronizers and
-``select_a`` keep their DFFASRHQN, since no scan flop has an asynchronous clear.
+reads the flop's own QN. The clock mux legs, their synchronizers and gate
+status flops, the reset synchronizers and ``select_a`` keep their DFFASRHQN,
+since no scan flop has an asynchronous clear (30 flops, listed in the
+specification).
+
+The chains are stitched after global placement (``flow/scan_stitch.tcl``):
+
+* Each scan flop is put on the tree that clocks it (core, deframer or register
+  port), found by walking its clock net back through gates and buffers to the
+  tree's root.
+* The core is swept in bands of 4.32 um from the south edge, west to east and
+  back, and the sweep is cut into eight runs of 2,026 or 2,027 flops.
+* A synchronizer's first stage is moved just ahead of its second stage, and no
+  cut falls between them.
+* Within a run the deframer and register-port flops go first, so a chain
+  changes tree at most twice. Ten lockup latches (DLLx1, on the launching
+  flop's clock) sit at the changes.
+* ``scan_out[i]`` is the last QN through an AND2 with the buffered
+  ``test_mode``, and ``scan_in[i]`` gets a port buffer if placement left it
+  none. The chain order is written to ``build/layout/scan_chains.txt``, which the
+  scan shift simulation reads.
+
+A first version moved every load of the tie net behind ``scan_out`` onto the
+chain end. Synthesis shares one tie cell among ``scan_out``, the SE pins of the
+mux leg gates and twelve multiplier flops, so those followed a live flop, and
+the tie cell removal took seven functional flops with it. The netlist
+simulations and the equivalence check found it (run 7). Only the port
+buffer's input is rewired now.
 
 Port drivers and loads
 ----------------------

@@ -119,7 +119,7 @@ foreach {clock root} {dfr_clk u_dfr_clock_mux.u_select cfg_clk u_cfg_clock_mux.u
     set root_net [get_nets -of_objects [get_pins $root/Y]]
     set pins [dict get $tree_pins $clock]
     set added 0
-    while {[mean_arrival $pins scan_clk] < $core_mean - $tree_tolerance && $added < 24} {
+    while {[mean_arrival $pins scan_clk] < $core_mean + $tree_lead - $tree_tolerance && $added < 24} {
         insert_buffer -buffer_cell $tree_delay_cell -net $root_net \
             -buffer_name ${clock}_delay -net_name ${clock}_delay
         incr added

@@ -57,6 +57,7 @@ set clock_out_delay_cell BUFx4_ASAP7_75t_SL
 set clock_out_tolerance 10            ;# ps
 set tree_delay_cell BUFx2_ASAP7_75t_R
 set tree_tolerance 15                 ;# ps
+set tree_lead 30                      ;# ps, routed small trees came out this far ahead of the estimate
 
 # REPAIR AFTER THE TREE
 set hold_margin 10                    ;# ps
