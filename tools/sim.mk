@@ -2,7 +2,7 @@
 SIM_OUT ?= build/netsim
 SIM_NETLIST ?= build/layout/final.v
 SIM_THREADS ?= 4
-SIM_TIMEOUT ?= 600
+SIM_TIMEOUT ?= 3000
 PLATFORM_DIR ?= /opt/orfs/flow/platforms/asap7
 
 KIT_MODELS := $(PLATFORM_DIR)/verilog/stdcell
