@@ -110,9 +110,12 @@ check_floorplan_cases: $(LAYOUT_DIR)/placed.odb
 	    fi; \
 	done
 
-picture: $(LAYOUT_DIR)/placed.png
+picture: $(LAYOUT_DIR)/placed.png $(LAYOUT_DIR)/final.png
 $(LAYOUT_DIR)/placed.png: scripts/picture.tcl $(LAYOUT_DIR)/placed.odb
 	DEF=$(LAYOUT_DIR)/placed.def PICTURE=$@ $(PICTURE) scripts/picture.tcl > $(LAYOUT_DIR)/picture.log 2>&1
+
+$(LAYOUT_DIR)/final.png: scripts/picture.tcl $(LAYOUT_DIR)/final.def
+	DEF=$(LAYOUT_DIR)/final.def PICTURE=$@ $(PICTURE) scripts/picture.tcl > $(LAYOUT_DIR)/picture_final.log 2>&1
 
 clean:
 	rm -rf $(SYNTH_DIR) $(LAYOUT_DIR)
@@ -152,10 +155,10 @@ signoff: $(LAYOUT_DIR)/final.gds
 	$(MAKE) -k -j 6 clock_check
 	$(MAKE) clock_check_summary cell_figures clock_check_cases
 
-# The README's picture is the placed layout, shrunk (ImageMagick).
-readme-picture: $(LAYOUT_DIR)/placed.png
+# The README's picture is the routed layout, shrunk (ImageMagick).
+readme-picture: $(LAYOUT_DIR)/final.png
 	mkdir -p doc/images
-	convert $< -resize 360x -colors 32 -strip doc/images/placed.png
+	convert $< -resize 360x -colors 32 -strip doc/images/final.png
 
 # SIMULATION, EQUIVALENCE AND LAYOUT FIGURES
 include tools/sim.mk

@@ -5,7 +5,7 @@ The design review worked concrete cases through the architecture plan
 against the requirements, and each finding below comes with the case that
 fails. The plan was then fixed, and where the design went further than the
 plan's fix the row says so. The last column names the testbench run or flow
-check that covers the item. Checks marked (not built yet) do not exist yet.
+check that covers the item.
 This table records what covers each item, and the results stand with the
 runs.
 
@@ -28,7 +28,7 @@ runs.
        copy stops the two-entry skid buffer.
      - ready, checking every window sample against the model. The
        ready path in signoff run --early (constraints), and its slack in the
-       sign-off timing on the routed database (not built yet).
+       sign-off timing on the routed database.
    * - DR2
      - A slot-edge switch from decimation 1 to 2 puts a half-band stage into
        the path. Its delay of 5 inputs leaves a step of 0.08 to 0.46 sample
@@ -58,8 +58,9 @@ runs.
      - high
      - The leg flops and their synchronizers have an asynchronous clear from
        ``rst_core_n``, are not scanned, and are listed with that reason.
-     - powerup (four-state netlist run with ``clk_pll_a`` held low,
-       core_clk toggling within a few pll_b cycles of the release).
+     - powerup, and the four-state netlist run with ``clk_pll_a`` held low
+       (``make four-state``: core_clk rises on the third pll_b edge after the
+       release).
    * - DR5
      - Pin buffer, pll_a leg gate, merge gate and a separate scan mux cost
        180 to 215 ps before the trunk, and the far sinks land at 440 to 515 ps
@@ -68,10 +69,9 @@ runs.
      - scan_clk is the third leg of the glitch-free mux, with one merge gate,
        one clock-gate level per branch, SLVT clock cells, an M7 trunk on a
        double-width rule and a budget per stage.
-     - trial clock tree on the placed database (SS latency from
-       ``clk_pll_a`` to the north-east egress flops of lane 0 and to one SRAM
-       clock pin), then the skew and insertion script on the routed database
-       (not built yet).
+     - trial clock tree on the placed database, then the clock check
+       (``make clock_check``) on every routed database, at SS and FF in every
+       mode.
    * - DR6
      - In mode N, streams on even and odd dfr_clk cycles put lane 1's window
        start two core cycles after lane 0's. A word 7 cycles before lane 1's
@@ -94,13 +94,14 @@ runs.
      - throughput_w and throughput_n (``FIGURE throughput_w_gsps`` and
        ``FIGURE throughput_n_gsps``, at least 10,000 core cycles), workload.
    * - DR8
-     - core_clk pauses for 2.7 to 4.1 ns across a W to N switch, so an FFT
+     - core_clk pauses for several ns across a W to N switch, so an FFT
        engine on pll_a or pll_b repeats or loses a sample.
      - medium
-     - ``clk_core_out`` forwards core_clk from the root of the tree at the
-       east edge.
+     - ``clk_core_out`` forwards core_clk from a sink of the core tree at
+       the east edge, balanced with the FFT port flops.
      - mode_switch, with the FFT-side model clocked from ``clk_core_out``,
-       counting samples and timing-advance words.
+       counting samples and timing-advance words, and the 40,000-cycle
+       netlist run (``make mode-switch-netlist``).
    * - DR9
      - The pll_a and pll_b leg-to-leg synchronizers were not listed as
        crossings in modes w and n, and the leg flops had no clock in shift.
@@ -115,14 +116,15 @@ runs.
      - Vertical M7 straps with a stated share of the M7 tracks, and via arrays
        at the cut pitch of the kit's spacing rules.
      - check_power_grid after the grid stage, on both supplies, and the
-       sign-off grid and IR checks on the routed database (not built yet).
+       sign-off grid and IR checks on the routed database.
    * - DR11
      - Two chains per lane stripe give six chains with 3 lanes and four with
        2, against eight.
      - low
      - Eight chains stitched by location over the whole core, for any lane
        count.
-     - scan chain check and scan shift simulation (not built yet).
+     - scan chain stitching (``flow/scan_stitch.tcl``) and the scan shift
+       simulation through all eight chains (``make scan-shift``).
 
 Second review
 -------------
@@ -164,12 +166,10 @@ is built.
    * - 4
      - ``clk_core_out`` leaves the tree root while the FFT port flops are
        clocked after trunk, gate and leaves, and no check related the two.
-     - Open. The Specification (Clocks, clock mux and mode switch) sets the
-       rule: balanced with the port flops, offset limited in every mode and
-       corner, ``fft_`` delays referred to ``clk_core_out`` in the hand-off
-       timing model. It is checked after the clock tree.
-     - trial clock tree on the placed database, skew and insertion script on
-       the routed database (not built yet).
+     - Fixed. ``clk_core_out`` is a sink of the core tree, and its arrival
+       must lie within 60 ps of the FFT port flops' in modes w and n at SS and
+       FF (Specification, Clocks, clock mux and mode switch).
+     - the clock check (``make clock_check``) on the routed database.
    * - 5
      - With lanes skewed by two cycles and the earliest lane's deadline, a
        word 7 cycles before lane 1's window moved the next symbol.

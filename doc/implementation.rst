@@ -206,76 +206,93 @@ that shift uses.
 * Outside test the scan clock and scan inputs are held low, so the scan leg's
   synchronizers count as stopped in modes w and n.
 
-``clk_core_out`` is a generated clock on its output port, leaving the tree root
-through a BUFx8. The FFT port delays refer to core_clk. To check the phase of
-``clk_core_out`` against the FFT port flops, the fft delays would have to be
-given against ``clk_core_out`` (``-clock clk_core_out`` and timing against
-"pin"), or the offset between the port's arrival and the flops' mean arrival
-would have to be bounded in every mode and corner. Neither is done yet.
+``clk_core_out`` is a generated clock on its output port. Its port buffer is a
+sink of the core tree, so it leaves the block balanced with the registers, and
+the clock check holds its arrival to the FFT port flops' within 60 ps. The
+lockup latches of the scan chains are bounded at the core period in modes w and
+n, like the other crossings, since their path into another clock exists only
+for shift.
 
-Clock tree budget
------------------
+Clock trees
+-----------
 
-The insertion budget from the block pin to any sink is 380 ps at SS, mux
-included. The trial tree on the placed database (``make cts_trial``, mode w,
-SS, estimated wires, M5 for clock wire values) gives:
+The trees are built in one session at SS with the flow's constraints (mode w,
+``scan_en`` free), clock wires estimated on M5 and a skew bound of 20 ps
+(``flow/cts.tcl``). The tree builder copies no gate, so the mux keeps its one
+merge gate and every branch one clock gate. Then:
 
-=============================  ==========  ==========
-Stage                          Budget      Trial
-=============================  ==========  ==========
-Pin to mux (port, root buffer) 40 ps       29 ps
-Mux (leg gate and merge gate)  80 ps       39 ps
-Trunk                          120 ps      79 ps
-Clock gate and branch          80 ps       58 ps
-Leaves                         60 ps       28 ps
-Lane 0 egress flop, early      380 ps      233 ps
-Lane 0 egress flop, late       380 ps      275 ps
-Lane 0 SRAM clock pins, late   380 ps      274 to 279 ps
-=============================  ==========  ==========
+* The root net of each tree and the nets of the buffers that it drives (six
+  nets) get the trunk rule: double spacing, 0.12 um wide on M4 and M5 and
+  0.16 um on M6 and M7, the next widths in the kit's table above the minimum.
+* The scan clock is held off in mode w, so one SLVT buffer is put in front of
+  the eight clock pins of the mux's scan leg.
+* ``clk_core_out``'s port buffer is a sink of the core tree. It came out 35 ps
+  after the mean of the FFT port flops, so no delay buffer was added.
+* The stage reads the shift constraints and delays the deframer and
+  register-port trees at their roots (6 and 8 BUFx2) until their mean under
+  scan_clk lies 30 ps past the core tree's mean at the FFT port flops. Routed,
+  the small trees come out about that much earlier than estimated (run 9).
 
-The stage split is read off the early clock path to the north-east egress flop
-of lane 0 (``cts_trial_egress_path.rpt``), and the late figures come from
-``cts_trial_latency.rpt``. The tree builder was told not to copy gates, so the
-mux keeps its one merge gate. The SRAM clock pins hang on the same tree as the
-flops. The trial tree is not repaired, and hold is not repaired in any stage
-yet.
+Repair after the tree (``flow/cts_repair.tcl``), after global routing and on
+extracted wires after detailed routing (``flow/route.tcl``) reads modes w, n and
+shift as six scenes at SS and FF, so a hold buffer added for one mode is timed
+in the others. Ends that hold repair leaves behind get a BUFx2 in front of the
+pin, round by round. The margins are 0 for setup and 10 ps for hold.
+
+The clock check (``scripts/clock_check.tcl``, ``make clock_check``) extracts the
+routed database with the kit's rules and measures, one session per corner and
+mode, the spread of each clock's arrivals over the register and macro pins of
+its tree (the mux's leg flops apart), the latest arrival from the block pin
+and the offset of ``clk_core_out``. On the frozen layout, at SS:
+
+==================  ============  ===========  ===========  ==========
+Clock, mode         Skew          Insertion    Limit        FF skew
+==================  ============  ===========  ===========  ==========
+core_clk, w         18.6 ps       307.2 ps     60 / 380 ps  11.2 ps
+core_clk, n         18.6 ps       302.8 ps     60 / 380 ps
+dfr_clk, w and n    20.6 ps       341.4 ps     60 / 380 ps  12.2 ps
+cfg_clk, w and n    16.8 ps       343.5 ps     60 / 380 ps  9.7 ps
+three trees, shift  38.5 ps       355.1 ps     60 / 380 ps
+==================  ============  ===========  ===========  ==========
+
+``clk_core_out`` lies 38.9 ps after the FFT port flops' mean at SS and 22.8 ps
+at FF, against 60 ps. The budget by stage (pin to mux 40 ps, mux 80 ps, trunk
+120 ps, gate and branch 80 ps, leaves 60 ps) was read off the trial tree on
+the placed database; the built core tree stays under its 380 ps sum with
+about 70 ps to spare in w.
+
+Routing and finishing
+---------------------
+
+Global routing uses M2 to M7 and must end without overflow (no
+``-allow_congestion``). On the frozen layout it used 11.7% of the tracks and
+598 mm of wire. Detailed routing ends with no marker, and ASAP7's technology
+LEF has no antenna rules, so no antenna repair is done. The final stage places
+fillers of all three flavors, counts the router's markers again without
+routing (``detailed_route -check_only``), runs ``check_wiring`` and writes the
+database, the DEF and the netlist. It runs no extraction, which would drop the
+router's patches from the database. KLayout merges the DEF with the kit's cell
+layouts into the GDS (``scripts/gds_merge.py``); the two memories have no
+layout in the kit and stand as their LEF outlines.
 
 Results
 -------
 
-These figures come from one run of ``make synth floorplan pdn scan place
-cts_trial early-def check_floorplan check_floorplan_cases picture`` on the full
-RTL with ``LANES`` = 4 (logs in ``build/synth`` and ``build/layout``), which
-took two minutes on eight threads. Timing is at SS in mode w with scan flops,
-clock gates, 5% OCV on cells and nets, 10% on the macros and the setup
-uncertainty in. Clocks are ideal up to the trial tree, and wires are estimated
-from the placement.
+The figures come from ``make flow`` at commit ``997222a`` on the frozen
+RTL, on eight threads (15 minutes to GDS), and the project's checks on that
+layout. Timing is by the router's timer on extracted wires, with 5% OCV, 10%
+on the macros and the setup uncertainty in.
 
-================  =============  ===========  ========  ===========  ==============
-Stage             Instances      Utilization  WNS       TNS          Other
-================  =============  ===========  ========  ===========  ==============
-Synthesis         73,112 cells                                       16,237 registers
-Floorplan                        62%                                 2,896 taps
-Power grid                                                           VDD, VSS connected
-Scan                                                                 16,212 flops swapped
-Placement         84,378         62.9%        +14.5 ps  0            overflow 0, SLVT 13.0%
-Trial tree                                    -2.8 ps   -7.8 ps      hold -23.5 ps
-================  =============  ===========  ========  ===========  ==============
+================  =============  ===========  =============  ===========  ==============
+Stage             Instances      Utilization  Setup, w SS    Hold, worst  Other
+================  =============  ===========  =============  ===========  ==============
+Synthesis         74,640 cells                                            16,657 registers
+Floorplan                        62.0%                                    core fixed at freeze
+Placement                        63%          +15.6 ps                    chains stitched
+Trees, repaired                               +2.1 ps        +0.1 ps      six scenes
+Routed                           64.2%        +0.8 ps        +2.4 ps      0 markers, 0 overflow
+================  =============  ===========  =============  ===========  ==============
 
-Placed timing in the other modes: mode n +234.9 ps, mode shift +529.0 ps, TNS 0
-in both. The trial global route ends without overflow (539 mm of wire, the
-tightest gcell at 100% of what detailed routing can fill).
-
-The closest paths after placement have about 15 ps left, all in lane 1:
-
-* the FIFO register file's read data (``u_fifo.u_storage``, 240 ps derated
-  clock to output) through twelve levels of compare logic into
-  ``last_spaced2``;
-* the Farrow's I/Q phase bit ``u_farrow.slot[1]`` (fanout 29 after buffering)
-  through the coefficient select and a carry chain into ``coefficient_2`` and
-  ``coefficient_3``.
-
-After the trial tree, without repair, six ends miss by up to 2.8 ps
-(``cts_trial_w.ends`` from ``flow/report_timing.tcl`` with ``TREE=1``): the
-Farrow coefficient paths above and the skid counter ``u_egress.count`` of lanes
-0 and 3, which takes ``fft_ready`` at 65% of the period from its pin.
+Modes n and shift keep over 200 ps of setup slack. The SLVT share is 13.4% of
+the standard cells (taps and fillers left out). The sign-off run on this
+layout is recorded in ``runs/``.

@@ -710,6 +710,17 @@ and 12,172 um2 of macros (16 x 16.72 x 42.0 plus 4 x 8.36 x 28.0) give a core
 of about 40,100 um2, or 164 um wide by 246 um tall. The outline itself is
 derived from the measured netlist in the Implementation notes.
 
+The RTL is frozen from commit ``d9c302a`` on, and the outline with it. The
+frozen netlist (74,640 cells, 16,657 registers) holds 12,095.3 um2 of standard
+cells, counting every register at the area of its scan flop, 12,172.2 um2 of
+macros and 210.2 um2 of taps and end caps, 24,477.7 um2 in all. At 62 %
+starting utilization that asks for 39,480 um2 of core. With height over width
+at 1.5, the width is 162.216 um (3,004 sites of 0.054 um) and the height
+243.270 um (901 rows of 0.27 um), a core of 39,462 um2 at 62.0 %. A margin of
+2.16 um (eight rows) on every side gives a die of 166.536 x 247.590 um. After
+freeze an RTL change needs a reason from a report, a review or a failing test,
+written in its commit.
+
 * A band of about 14 um along the south edge holds the register port,
   registers, sequencer, clock mux and reset synchronizers, beside their pins.
 * Above it are four lane stripes of (246 - 14) / 4 = 58 um, lane 0 at the
