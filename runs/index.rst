@@ -3,10 +3,11 @@ Runs
 
 Every run is at full size (``LANES`` = 4) on ASAP7. Timing is at SS in mode w
 with scan flops, clock gates, 5% OCV on cells and nets, 10% on the macros and
-the setup uncertainty in, and wires estimated from the placement. Hold is the
-placed figure with ideal clocks. No run has reached global or detailed routing
-yet, so overflow is the placement's trial global route and there is no DRC
-count.
+the setup uncertainty in. Up to run 5 wires are estimated from the placement,
+hold is the placed figure with ideal clocks and overflow is the placement's
+trial global route. From run 6 on, the figures are those of the routed layout
+on extracted wires: WNS in mode w at SS, hold the worst of modes w, n and shift
+at SS and FF, DRC the router's markers.
 
 ===  ============================  ===========  ========  =====  ========  ========  =====  ==========================
 Run  What                          Stage        WNS (ps)  TNS    Hold      Overflow  DRC    Area
@@ -16,6 +17,11 @@ Run  What                          Stage        WNS (ps)  TNS    Hold      Overf
 3    placement after port fix      placement    +16.5     0      +29.6 ps  0         none   24,724 um2 cells, 63.1%
 4    first mutant check            RTL mutants  n/a       n/a    n/a       n/a       n/a    15 of 30 and 18 of 20 caught
 5    mutants after better tests    RTL mutants  n/a       n/a    n/a       n/a       n/a    27 of 30 and 20 of 20 caught
+6    first detailed route          routed       +1.4      0      +10.5 ps  0         4      router flow, before fixes
+7    stitched netlist checks       placement    n/a       n/a    n/a       n/a       n/a    1 of 8 chains shift
+8    first whole sign-off          sign-off     +10.6     0      +9.6 ps   0         0      19 checks pass, 7 fail
+9    trees under scan_clk          routed       +0.8      0      +2.4 ps   0         0      shift trees 169 to 38.5 ps
+10   sign-off on frozen layout     sign-off     +6.7      0      +6.9 ps   0         0      SIGNOFF PASS, 64.2%
 ===  ============================  ===========  ========  =====  ========  ========  =====  ==========================
 
 Records of the runs that decided something:
@@ -24,3 +30,11 @@ Records of the runs that decided something:
 * ``002-register-port-reset.rst``
 * ``003-placement-after-port-fix.rst``
 * ``004-mutants.rst`` (runs 4 and 5)
+* ``006-first-route.rst``
+* ``007-scan-stitch.rst``
+* ``008-first-whole-signoff.rst``
+* ``009-shift-trees.rst``
+* ``010-frozen-signoff.rst``
+
+``signoff.csv`` holds the main figures of the last recorded sign-off run
+(``signoff run --record``), which the sign-off command compares later runs with.
