@@ -108,3 +108,10 @@ min = 2.82
 [[goal]]
 figure = "bench_throughput_n_gsps"
 min = 1.47
+
+# Outline fixed at RTL freeze: 62% starting utilization on the frozen netlist
+# gives a die of 166.536 x 247.590 um (Specification, Floorplan).
+
+[[goal]]
+figure = "die_area_um2"
+max = 41233
