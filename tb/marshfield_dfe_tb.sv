@@ -1022,6 +1022,55 @@ module marshfield_dfe_tb;
       check_switch_at_slot_edge(j);
   endtask
 
+  // Mode switches on a reset-table entry whose dec_w and dec_n differ, so the decimation changes at the
+  // deframer's rate step. The entry keeps its step and codes and gets a short frame. The streams are skewed
+  // so that each lane meets the step at another phase of its decimation.
+  task automatic test_decimation_switch();
+    int         table_entry;
+    dfe_entry_t entry;
+    real        worst;
+    if (!$value$plusargs("entry=%d", table_entry))
+      table_entry = 0;
+    watchdog_ns = 60000.0;
+    release_resets();
+    entry = reset_entry(table_entry);
+    entry.fft_log2 = 4;
+    entry.cp = 16;
+    entry.cp_first = 20;
+    if (entry.dec_w == entry.dec_n)
+      fail($sformatf("entry %0d keeps its decimation across a mode switch", table_entry));
+    for (int s = 0; s < LANES; s++)
+      dfr_skew[s] = s;
+    control_write(4'h0, 1'b0, table_entry);
+    start_epoch(entry, 4'hF, 1'b1, 1'b1);
+    traffic_set(TRAFFIC_HALF);
+    wait_status(32'h1, 32'h1, 20000.0, "mode W");
+    traffic_set(TRAFFIC_FULL);
+    #1500;
+
+    // Two rounds, so the rate steps meet other phases
+    for (int round = 0; round < 2; round++) begin
+      enter_mode_n();
+      wait_status(32'hF00, 32'hF00, 2000.0, "every lane spaced 2");
+      #(1200.0 + 700.0 * real'(round));
+      enter_mode_w();
+      #(1500.0 + 900.0 * real'(round));
+    end
+    drain(400);
+    epoch_end();
+    expect_no_drops("the mode switches");
+    worst = board.epoch_worst_phase;
+    $display("FIGURE decimation_switch_entry%0d_timing_error %0.5f", table_entry, worst / 64.0);
+    note($sformatf("entry %0d: worst timing error %0.5f output samples, %0.2f of the 1/64-sample limit", table_entry,
+                   worst / 64.0, worst));
+    if (clock_switch_time.size() != 5)
+      fail($sformatf("%0d core_clk switches seen, 5 expected", clock_switch_time.size()));
+    for (int j = 0; j < clock_switch_time.size() && j < 5; j++)
+      check_switch_at_slot_edge(j);
+    for (int s = 0; s < LANES; s++)
+      dfr_skew[s] = 0;
+  endtask
+
   task automatic test_numerology();
     watchdog_ns = 30000.0;
     release_resets();
@@ -1746,6 +1795,14 @@ module marshfield_dfe_tb;
 
   initial begin
     wait (run_started);
+    if (test_name == "decimation_switch") begin
+      test_decimation_switch();
+      run_done = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (run_started);
     if (test_name == "numerology") begin
       test_numerology();
       run_done = 1'b1;
@@ -1810,7 +1867,7 @@ module marshfield_dfe_tb;
 
   initial begin
     wait (run_started);
-    if (test_name != "workload" && test_name != "throughput_w" && test_name != "throughput_n" && test_name != "mode_switch" && test_name != "numerology" && test_name != "timing_advance" && test_name != "ready" && test_name != "resets_alone" && test_name != "resets_together" && test_name != "registers" && test_name != "powerup" && test_name != "corner_cases") begin
+    if (test_name != "workload" && test_name != "throughput_w" && test_name != "throughput_n" && test_name != "mode_switch" && test_name != "decimation_switch" && test_name != "numerology" && test_name != "timing_advance" && test_name != "ready" && test_name != "resets_alone" && test_name != "resets_together" && test_name != "registers" && test_name != "powerup" && test_name != "corner_cases") begin
       fail($sformatf("unknown run %s", test_name));
       run_done = 1'b1;
     end
