@@ -51,6 +51,8 @@ module dfe_sequencer #(
   // A restart lasts three cycles past the end of a core reset, because the lanes
   // load their entry from the table that the reset has only just set. A deframer
   // reset restarts the timestamps, so the lanes restart with it to rebuild the grid.
+  // The core reset drives restart directly as well, because restart_count still holds
+  // its value from before the reset on the first clocked reset edge.
   logic [LANES-1:0] enable_before;
   logic [1:0]       restart_count;
 
@@ -68,7 +70,7 @@ module dfe_sequencer #(
     end
   end
 
-  assign restart = (restart_count != 2'd0);
+  assign restart = reset | (restart_count != 2'd0);
 
   // LANE GROUP
   logic any_enabled;
