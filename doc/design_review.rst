@@ -176,3 +176,149 @@ is built.
      - Fixed. Each window starts in all lanes in the same cycle, and the
        deadline counts from that start.
      - timing_advance with skewed lanes.
+
+Third review: common decimation centre
+--------------------------------------
+
+The change of the half-band decimator to one centre for every path
+(Specification, Half-band decimator) was reviewed twice by working cases
+through the requirements and the changed specification alone, once before it
+was built (items 1 to 7) and once on the rule as built (items 8 to 17).
+Nothing was simulated for either review. The first review read the form in
+which each input kept the code that it was given at acceptance. Items 2 and 3
+changed the design before it was built, and the bench runs that followed led
+to the fallback to shorter paths near a change of spacing, which the second
+review read.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 7 33 20
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1
+     - Entry 0, step from 640 to 320 Msps. The gap between the samples on
+       either side of the step is 3 dfr periods, and the Farrow scales mu by
+       1/2 for it, so one output lies up to 1 dfr period (0.19 output samples)
+       off.
+     - high
+     - Open. The fix is an exact reciprocal of the gap in the mu path, which
+       needs one more pipeline stage ahead of the Horner multipliers, since
+       the mu path has about 50 ps of slack in mode w.
+     - none. The output has unequally spaced Farrow taps, and the bench
+       leaves such transients out of the tone check.
+   * - 2
+     - Numerology switch W 1 to 2 (and N 0 to 1, W 0 to 2, W 3 to 2, N 3 to
+       1). With codes fixed at acceptance, 15 inputs of old codes reach the
+       Farrow after the switch, and up to 42 outputs of the new slot are taken
+       at mu = 0.
+     - high
+     - Fixed. The code of a centre is taken from the entry in force when it
+       is chosen. The first form failed the numerology run at 0.18 output
+       samples.
+     - numerology.
+   * - 3
+     - Entry 0, one spaced-2 input at an odd count inside 640 Msps traffic.
+       The dec 4 look-ahead read only x[n-13], so the last dec 4 centre before
+       the change could be skipped by parity.
+     - medium
+     - Fixed. The last dec 4 sample is given when x[n-14] or x[n-13] takes
+       another path.
+     - no run places a single spaced-2 input on purpose.
+   * - 4
+     - The mode-switch paragraphs and the timing-offset budget still said that
+       entry 0 was not met and that there is no term at the switch.
+     - medium
+     - Fixed. Both are rewritten from the runs of the built design.
+     - this specification.
+   * - 5
+     - Entry 3 (dec 4 at both rates): at a rate step its centres gave gaps of
+       5 to 7 dfr periods, and mu is scaled by 1/4 there.
+     - high
+     - Fixed for the step by the fallback to shorter paths, which leaves only
+       the gap of the step itself. Gaps from dropped words remain under item 10.
+     - none for entry 3. No run switches modes on it.
+   * - 6
+     - The bound of the gap at the step down on entry 0 was stated as 2 dfr
+       periods plus one 320 Msps spacing. It is 3 dfr periods.
+     - low
+     - Fixed in the text.
+     - this specification.
+   * - 7
+     - The first dec 4 output comes from y1 count 5, the sixth y1, and a change
+       into dec 4 at an odd centre gives its first sample at the next even
+       centre.
+     - low
+     - Fixed in the text.
+     - this specification.
+   * - 8
+     - Entry 1, step from 640 to 320 Msps with a gap of 3 dfr periods, wider
+       than the step of 2.6. Two output times fall in the gap and the Farrow
+       gives one output per sample, so the second is taken at mu = 0, up to
+       0.37 output samples off (0.14 with an exact mu).
+     - high
+     - Open. The fix is a second Farrow decision on the same taps, with the
+       aligner's free-space margin widened for it.
+     - none. The output is a transient of the tone check.
+   * - 9
+     - A numerology switch to an entry whose step is shorter than the old
+       path's period (N 3 to 1, W 0 to 2 and six more pairs) leaves tau behind
+       for a few new-slot outputs. They stay inside the 16-sample CP guard only
+       if the pipeline spans at most 5 inputs from the last old decision to the
+       first centre chosen under the new entry, and the specification does
+       not give that span.
+     - medium
+     - Open. The span is to be derived from the half-band and Farrow schedule,
+       and the pairs added to the numerology run.
+     - numerology covers W 245.76 to 491.52 Msps and back only.
+   * - 10
+     - Gaps of 3 and 6 dfr periods also come from numerology switches and from
+       dropped words, not only from the step, and a single dropped word on
+       entry 2 leaves a gap of 2 against a step of 1.3.
+     - medium
+     - Text corrected. The mu fix of item 1 covers gaps of 3, 5, 6 and 7.
+       Dropped words are a deframer fault and are counted, not corrected.
+     - none.
+   * - 11
+     - The specification said that the half-band keeps the spacing of 15
+       inputs, while the fallback reads x[n-25].
+     - medium
+     - Text corrected. The design keeps 25 spacings (x[n-1] to x[n-25]).
+     - this specification.
+   * - 12
+     - Stage 2 was said to give y2 on odd y1 counts only, which contradicts
+       the parity restart of dec 4.
+     - medium
+     - Text corrected. Stage 2 gives y2 on every y1 from count 5.
+     - this specification.
+   * - 13
+     - The step-down example on entry 1 was from the rule before the
+       fallback.
+     - low
+     - Replaced.
+     - this specification.
+   * - 14
+     - The table gave the filters' group delay where the latency from centre
+       to output is now 15 inputs on every path.
+     - low
+     - Table corrected.
+     - this specification.
+   * - 15
+     - Two rules were given for the first input's spacing after a restart.
+     - low
+     - Text says that the half-band replaces it with the second input's.
+     - this specification.
+   * - 16
+     - The checks of x[n-25] and x[n-20] were said to start one input late.
+     - low
+     - Text corrected to input counts 25 and 20, as built.
+     - this specification.
+   * - 17
+     - The rate-step paragraph did not say that entry 2 must be left before a
+       switch to N.
+     - low
+     - Added, with a reference to the mode switch sequence.
+     - this specification.

@@ -121,69 +121,120 @@ bits signed.
 Inputs are counted from 0 at restart. Stage 1 gives y1 on odd counts from 5
 on, once its centre tap x[n-5] holds a sample, and the time of y1 is the
 timestamp of that tap. Stage 2 is identical and runs on the y1 sequence,
-numbered from 0 at the first y1. It gives y2 on odd y1 counts from 5 on, with
-the time of its centre tap y1[m-5].
+numbered from 0 at the first y1. It gives y2 on every y1 from y1 count 5 on,
+with the time of its centre tap y1[m-5].
 
-===== =========== =========================== ============== ===================================
-Code  Decimation  Farrow input                First output   Group delay
-===== =========== =========================== ============== ===================================
-0     1           c1[n] = x[n-5], every input input 5        5 inputs (7.8 ns at 640 Msps)
-1     2           y1                          input 5        5 inputs (7.8 ns at 640 Msps)
-2, 3  4           y2                          input 15       15 inputs (23.4 ns at 640 Msps)
-===== =========== =========================== ============== ===================================
+===== =========== ============================ =====================================
+Code  Decimation  Farrow input                 Leaves with (centre to output)
+===== =========== ============================ =====================================
+0     1           c1 = x[n-15], every input    input n, 15 inputs (23.4 ns at 640 Msps)
+1     2           y1 of centre x[n-15]         input n, 15 inputs
+2, 3  4           y2 of centre y1[m-5]         input n, 15 inputs
+===== =========== ============================ =====================================
 
-The group delay of dec 4 is 5 inputs for stage 1 plus 5 y1 samples (10
-inputs) for stage 2. At 320 Msps the delays double in time. The delays enter
-no arithmetic, because each post-decimation sample carries the timestamp of
-its centre tap. The first outputs of a path see cleared older taps. They are
+The group delay of the filters (5 inputs for stage 1, 15 for both stages)
+enters no arithmetic, because each post-decimation sample carries the
+timestamp of its centre tap. At 320 Msps the delays double in time. The first outputs of a path see cleared older taps. They are
 warm-up values, and deterministic.
 
 Decimation 1 takes the centre tap of stage 1 instead of bypassing the stages.
 This departs from the architecture plan (Units and data flow), which bypasses
-them. We take the centre tap so that dec 1 and dec 2 have the same centre and
-the three paths can share one fixed latency from input acceptance, so
-post-decimation samples leave in the order of their inputs.
+them. Every path leaves with the input x[n-15], and its sample carries the time
+of x[n-15], so the three paths share one centre and post-decimation samples
+leave in the order of their inputs. Dec 4 reaches x[n-15] through its two
+stages. For dec 1 and dec 2 the stage-1 tap line is 10 taps longer (21 taps),
+and a second stage-1 filter works on the taps around x[n-15]. This costs 10
+taps of I, Q and time and one filter per lane.
 
-Each input is given a code when it is accepted. The code is the current
-numerology entry's ``dec_w`` if the input is spaced 1 and ``dec_n`` if it is
-spaced 2. The choice is made per sample from the timestamps, so the decimation follows the
-deframer's rate change wherever it falls (second review, case 3). A
-post-decimation sample takes the path of the input whose time it carries:
+The path of a sample is the code of its centre x[n-15]. The code is the
+current numerology entry's ``dec_w`` if that input is spaced 1 and ``dec_n`` if
+it is spaced 2, taken when the centre is chosen. The spacing is found per
+sample from the timestamps, so the decimation follows the deframer's rate
+change wherever it falls (second review, case 3). The half-band keeps the
+spacing of each of the last 25 inputs for this. It replaces the spacing of the
+first input after a restart with that of the second, because the first one's
+own spacing reaches back across the restart (the lane counts that input as
+spaced 1 when it has seen none before). Dec 4 can give a sample only on odd
+counts, where stage 2 has a new y1, and only from y1 count 5 on (the sixth
+y1), so its centres are the even counts. It takes every other one of them,
+with its parity restarting at a path change.
 
-* dec 1 and dec 2 follow the code of the stage-1 centre x[n-5],
-* dec 4 gives an output only when both its stage-2 centre x[n-15] and the
-  stage-1 centre x[n-5] have the dec 4 code.
+A filter whose taps span a change of spacing gives its sample a time that is
+not its centre's, because the taps on one side lie twice as far apart. Near a
+change of spacing a centre therefore falls back to a shorter path:
 
-The half-band keeps the code of each of the last 15 inputs for this. The first
-input after a restart takes the code of the second, because its own spacing
-reaches back across the restart.
+* dec 4 becomes dec 2 when x[n-5] or x[n-25] is spaced unlike the centre,
+  since stage 2 reads inputs x[n-30] to x[n],
+* dec 2 (given or fallen back) becomes dec 1 when x[n-10] or x[n-20] is spaced
+  unlike the centre, since stage 1 reads x[n-20] to x[n-10].
+
+A sample on the dec 1 path is the input itself, so its time is exact. Around a
+rate step the lane therefore passes up to 10 unfiltered inputs to the Farrow,
+and signal above the new band aliases into those few outputs instead of moving
+their time. The checks of x[n-25] and x[n-20] start from input count 25 and 20
+after a restart.
 
 The parity of dec 2 and dec 4 restarts at every path change. The first sample
 on a path is given at once, the following ones alternate as usual, and the
 last one before a change is given regardless of parity. Whether the next
-centre changes path is known from the codes already in the tap line (x[n-4]
-for dec 2, x[n-3] and x[n-13] for dec 4). With entry 1, for example, centre
-times 212 (dec 1) and then 213, 214, 215 (dec 2) give the samples 212, 213 and
-215 at a step from 320 to 640 Msps. Centre times 302, 303, 304 (dec 2) and
-then 306, 308 (dec 1) give 303, 304 and 306 at a step down.
+centre changes path is known from the spacings already in the tap line (the
+paths of x[n-14] for dec 2, and of x[n-14] and x[n-13] for dec 4, each with the
+fallback). A change into dec 4 at an odd
+centre gives its first sample at the next even centre. With entry 1, for example, centre times 212 (dec 1) and then 213,
+214, 215 (dec 2) give the samples 212, 213 and 215 at a step from 320 to
+640 Msps. Centre times 297 to 304 (dec 2, the last 640 Msps input at 304) and then 306,
+308 (dec 1) give 297, 299, 300, 301, 302, 303, 304 and 306 at a step down,
+since the centres from 300 on fall back to dec 1.
 
-At every change between dec 1 and dec 2 the old and the new path share the
-stage-1 centre, and the gap between two post-decimation samples is at most the
-longer of the two paths' periods. A change into dec 4
-pauses the outputs for 10 inputs while the stage-2 centre catches up, and the
-times stay continuous. A change from dec 4 to dec 1 or dec 2 is the exception.
-The dec 4 path stops when x[n-5] takes the new code, and its own centre is 10
-inputs older at that point. With entry 0 at a step from 640 to 320 Msps the
-last dec 4 centre is x[J-10] or x[J-11], where x[J] is the last 640 Msps input,
-and the first dec 2 centre is x[J+1], so the gap is 12 or 13 dfr periods
-against an output period of 5.2. A few Farrow outputs after that change are
-taken at mu = 0 until the grid catches up. In every case the stage whose input
-rate changed sees a mix of both rates for 10 inputs.
+Because the old and the new path share the centre at every change, the gap
+between two post-decimation samples is at most the longer of the two paths'
+periods. At a rate step the centres on either side fall back to dec 1, so the
+gap across the step is the step itself, 2 or 3 dfr periods from 640 to
+320 Msps and 1 or 2 from 320 to 640 Msps. A change into dec 4 gives no pause.
 
-A numerology switch changes the entry for the codes of inputs accepted after
-the Farrow has decided the last output of the old slot. The new decimation
-reaches the Farrow with the first sample whose centre was accepted after that
-decision.
+The first design took dec 1 and dec 2 at once from the centre x[n-5], stopped
+dec 4 when x[n-5] took the new code, and gave each input its code at
+acceptance. Its dec 4 centre was then 10 inputs older, which left a gap of 12
+or 13 dfr periods at the step from 640 to 320 Msps on entry 0, so tau fell
+behind t1 and the timing offset was not held across that mode switch. A
+common centre with codes fixed at acceptance was tried next, and it failed the
+numerology run, because 15 inputs of old codes then reached the Farrow after
+the switch and their spacing was wider than the new step. Taking the code when
+the centre is chosen puts the new decimation on every sample after the
+Farrow's last old output. With the common centre alone, samples whose filter
+taps spanned the step were still off by up to 0.020 output samples on entry 0,
+1.25 times the limit, which the fallback to shorter paths removes.
+
+Every output whose four Farrow taps are unequally spaced is a transient,
+because the cubic kernel assumes equal spacing, and the bench leaves such
+outputs out of the tone check (8 to 40 per run). Two effects place some of
+these outputs wrongly, and both are known misses of the requirement:
+
+* The Farrow scales mu by the power of two nearest below the gap t2 - t1
+  (Farrow resampler). A gap of 3, 5, 6 or 7 dfr periods, which a step from
+  640 to 320 Msps, a numerology switch or dropped words can make, is scaled
+  wrongly for the outputs in it, up to 1 dfr period off (0.19 output samples
+  on entry 0). The fix is an exact reciprocal of the gap in the mu path, one
+  pipeline stage ahead of the Horner multipliers.
+* The Farrow gives at most one output per post-decimation sample. On entry 1
+  (step 2.6 dfr periods) the gap of 3 at a step from 640 to 320 Msps holds two
+  output times, so the second is taken at mu = 0, up to 0.37 output samples
+  off with today's mu (0.14 with an exact reciprocal). The fix is a second
+  decision on the same taps, which the aligner's free-space margin must then
+  allow for.
+
+A numerology switch to an entry whose step is shorter than the old path's
+period (for example W from entry 0 to entry 2) leaves tau behind t1 for a few
+outputs of the new slot, because centres chosen before the switch keep their
+old path. They lie inside the 16 samples that the CP clamp keeps out of the
+windows only while the half-band and Farrow pipeline spans at most 5 inputs
+between the last old decision and the first centre chosen under the new
+entry. That span is not derived here, and the numerology run covers the
+switch between entries of 245.76 and 491.52 Msps in mode W only.
+
+A numerology switch changes the entry in the cycle after the Farrow has
+decided the last output of the old slot. Every centre chosen after that takes
+its path from the new entry.
 
 Farrow resampler
 ----------------
@@ -238,11 +289,11 @@ framer.
 A post-decimation gap t2 - t1 that is wider than the step holds more than one
 output time, and the Farrow can give only one of them, so tau falls behind t1
 and the next outputs are taken at mu = 0. The path rule of the half-band keeps
-every gap at a change between dec 1 and dec 2 within the longer of the two
+every gap at a change of path within the longer of the two
 paths' periods, and an entry is usable in a mode only if its step is at least
-that mode's period (Numerology table). Such a change therefore never makes tau
-fall behind. The change from dec 4 to dec 1 or dec 2 can (Half-band
-decimator).
+that mode's period (Numerology table). A change of path therefore makes tau
+fall behind only where a gap at a rate step or a numerology switch is wider
+than the step (Half-band decimator).
 
 The step is held in dfr_clk periods of output time. This departs from the
 architecture plan (Rates and pipeline), which holds the ratio of input to
@@ -294,7 +345,7 @@ lane restarts. Pipelines, tap lines and counters are cleared, and FIFO
 contents stay. The lanes take the entry named in CONTROL from the registers,
 and any numerology switch pending or in flight is dropped. A lane reads words
 until its tap line holds 4 samples (primed), then stops reading. Priming
-takes 9 inputs at dec 1, 12 at dec 2 and 28 at dec 4.
+takes 19 inputs at dec 1, 22 at dec 2 and 28 at dec 4.
 
 When every enabled lane is primed, the sequencer takes T0 as the latest t1
 among them, comparing signed 8-bit differences to the first enabled lane. It
@@ -405,7 +456,7 @@ At the tick that ends slot target - 1, each lane's writer
 
 * keeps tau = tau_last + step_old for the first sample of the new slot, and
   uses the new step for every later increment,
-* selects the new decimation codes for later inputs,
+* selects the new decimation for every centre chosen later,
 * writes out a partial last word of the old half, and writes the new slot into
   the other half from index 0.
 
@@ -438,7 +489,8 @@ output rate, is:
 * step rounding, at most 2^-25 dfr periods per output. Over the 40,000-cycle
   run (28.4 us in W, about 13,940 outputs at 491.52 Msps) this adds up to
   4.2 x 10^-4 dfr periods, 3.2 x 10^-4 output samples
-* no term at the switch itself
+* no term at the switch itself, except for the one output in a gap of 3 dfr
+  periods at a step from 640 to 320 Msps (Half-band decimator)
 
 Both are far below 1/64 (0.0156). The interpolation error of the kernel on the
 test signal comes on top and depends on its frequency. The mode-switch and
@@ -560,31 +612,35 @@ moves the deframer to 640 Msps only after STATUS shows mode W (Interface
 notes, Mode switch sequence). A request for W while PLL A is stopped stops
 core_clk until ``rst_core_n``.
 
-The deframer's step from 320 to 640 Msps after an N to W switch falls where
-software places it, usually inside a window. Where the spaced-1 code of the
-entry gives a different decimation from the spaced-2 code (entries 0 and 1 of
-the reset table), the path changes at the step. The decimator takes the path
-from the centre tap and restarts its parity there (Half-band decimator), so on
-entry 1 no post-decimation gap is wider than 2 dfr periods and tau never falls
-behind t1. What is left is the error of the half-band taps that span both
-rates. The bench's tone check gives, as the worst timing error over all
-lanes:
+The deframer's rate step at a mode switch falls where software places it,
+usually inside a window. Where the spaced-1 code of the entry gives a different
+decimation from the spaced-2 code (entries 0 and 1 of the reset table), the
+path changes at the step. Every path shares the centre x[n-15], the code is
+read when the centre is chosen, and centres whose filter taps span the step
+fall back to shorter paths (Half-band decimator), so no post-decimation gap is
+wider than 3 dfr periods. Entry 2 cannot be used in mode N and must be left
+before a switch to N (Interface notes, Mode switch sequence). The bench's tone
+check gives, as the worst timing error over all lanes:
 
-=========================== ====================== =======================
-Bench run                   Output samples         Share of the limit
-=========================== ====================== =======================
-mode_switch, seed 4         0.0050                 0.32
-numerology, seed 5          0.0017                 0.11
-=========================== ====================== =======================
+=================================== ====================== =======================
+Bench run                           Output samples         Share of the limit
+=================================== ====================== =======================
+decimation_switch, entry 0          0.00063                0.04
+decimation_switch, entry 1          0.00043                0.03
+mode_switch, seed 4                 0.00043                0.03
+numerology, seed 5                  0.00062                0.04
+=================================== ====================== =======================
 
-With the path taken from the newest input, as first built, both runs failed
-at 0.060 output samples (3.85 of the limit), where the centre tap ran through
-the last 320 Msps inputs at two inputs per output and left gaps of 4 dfr
-periods. The requirement of timing continuous to 1/64 sample across a mode
-switch is met in these runs. It is not met on an entry that uses dec 4 at
-640 Msps and dec 1 or dec 2 at 320 Msps (entry 0) at a step from 640 to
-320 Msps (Half-band decimator), and no bench run switches modes on such an
-entry.
+The decimation_switch runs switch W to N and N to W twice under traffic on
+one entry, with the four streams skewed by 0 to 3 dfr periods so that each
+lane meets the step at another decimation phase. On the first design, which
+took the path from the newest input, mode_switch and numerology failed at
+0.060 output samples (3.85 of the limit). On the design before the common
+centre, decimation_switch failed at 1.37 output samples on entry 0, where the
+dec 4 path left a gap of 12 or 13 dfr periods, and at 0.028 on entry 1. The
+requirement of timing continuous to 1/64 sample across a mode switch is met in
+these runs, apart from the transient outputs that the tone check leaves out
+(Half-band decimator).
 
 ``clk_core_out`` leaves the east edge from a sink of the core tree, through
 its own port buffer, so that the FFT engine runs on the edges that launch and

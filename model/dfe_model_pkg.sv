@@ -110,13 +110,13 @@ package dfe_model_pkg;
   // HALF-BAND DECIMATOR
 
   class dfe_halfband_model;
-    dfe_taps_t x_i;
-    dfe_taps_t x_q;
-    bit [15:0] x_t [11];
+    longint    x_i [21];        // stage-one tap line, newest first, 10 taps longer for the centre x[n-15]
+    longint    x_q [21];
+    bit [15:0] x_t [21];
     dfe_taps_t y_i;
     dfe_taps_t y_q;
     bit [15:0] y_t [11];
-    int        x_dec [16];      // decimation code of each input, newest first
+    bit        x_spaced [26];   // spacing of each input, newest first
     int        count;
     int        y1_count;
     bit        half_held;       // the previous input gave a dec 2 output
@@ -127,32 +127,63 @@ package dfe_model_pkg;
     endfunction
 
     function void restart();
-      for (int k = 0; k < 11; k++) begin
+      for (int k = 0; k < 21; k++) begin
         x_i[k] = 0;
         x_q[k] = 0;
         x_t[k] = 0;
+      end
+      for (int k = 0; k < 11; k++) begin
         y_i[k] = 0;
         y_q[k] = 0;
         y_t[k] = 0;
       end
-      for (int k = 0; k < 16; k++)
-        x_dec[k] = 0;
+      for (int k = 0; k < 26; k++)
+        x_spaced[k] = 0;
       count = 0;
       y1_count = 0;
       half_held = 0;
       quarter_held = 0;
     endfunction
 
-    // Returns 1 when this input gives a post-decimation sample. An output takes the code of the
-    // input whose time it carries, x[n-5], and dec 4 also needs it at x[n-15]. The first input
-    // after a restart takes the code of the second, because its spacing reaches back across the restart.
-    function bit push(longint in_i, longint in_q, bit [15:0] in_t, int dec,
+    // Path of the centre x[n-15+ahead]. Where the spacing changes under a filter's taps, the
+    // sample falls back to a shorter path: dec 4 to dec 2 when x[n-5] or x[n-25] is spaced unlike
+    // the centre, and dec 2 to dec 1 when x[n-10] or x[n-20] is.
+    function int centre_path(dfe_entry_t entry, int ahead);
+      bit centre_spaced;
+      int code;
+      bit second_mixed;
+      bit first_mixed;
+      centre_spaced = x_spaced[15 - ahead];
+      code = dfe_decim_of(entry, centre_spaced);
+      second_mixed = x_spaced[5 - ahead] != centre_spaced || (count >= 25 && x_spaced[25 - ahead] != centre_spaced);
+      first_mixed = x_spaced[10 - ahead] != centre_spaced || (count >= 20 && x_spaced[20 - ahead] != centre_spaced);
+      if (code == 2 && second_mixed)
+        code = 1;
+      if (code == 1 && first_mixed)
+        code = 0;
+      return code;
+    endfunction
+
+    function dfe_taps_t taps_from(longint line [21], int first);
+      dfe_taps_t taps;
+      for (int k = 0; k < 11; k++)
+        taps[k] = line[first + k];
+      return taps;
+    endfunction
+
+    // Returns 1 when this input gives a post-decimation sample. Every output carries the time of
+    // its centre x[n-15] and takes the path of that centre's spacing under the entry in force now,
+    // so a numerology switch changes the path of every centre chosen after it. The first input
+    // after a restart takes the spacing of the second, because its own spacing reaches back
+    // across the restart.
+    function bit push(longint in_i, longint in_q, bit [15:0] in_t, bit spaced2, dfe_entry_t entry,
                       output longint out_i, output longint out_q, output bit [15:0] out_t);
       bit produced;
       bit half_next;
       bit half_now;
       bit quarter_next;
       bit quarter_now;
+      int path;
       longint y1_i;
       longint y1_q;
       bit [15:0] y1_t;
@@ -161,41 +192,42 @@ package dfe_model_pkg;
       out_q = 0;
       out_t = 0;
 
-      for (int k = 10; k > 0; k--) begin
+      for (int k = 20; k > 0; k--) begin
         x_i[k] = x_i[k-1];
         x_q[k] = x_q[k-1];
         x_t[k] = x_t[k-1];
       end
-      for (int k = 15; k > 0; k--)
-        x_dec[k] = x_dec[k-1];
+      for (int k = 25; k > 0; k--)
+        x_spaced[k] = x_spaced[k-1];
       x_i[0] = in_i;
       x_q[0] = in_q;
       x_t[0] = in_t;
-      x_dec[0] = dec;
+      x_spaced[0] = spaced2;
       if (count == 1)
-        x_dec[1] = dec;
+        x_spaced[1] = spaced2;
+      path = centre_path(entry, 0);
 
-      if (count >= 5 && x_dec[5] == 0) begin
-        out_i = x_i[5];
-        out_q = x_q[5];
-        out_t = x_t[5];
+      if (count >= 15 && path == 0) begin
+        out_i = x_i[15];
+        out_q = x_q[15];
+        out_t = x_t[15];
         produced = 1;
       end
 
-      half_next = x_dec[4] == 1;
-      half_now = count >= 5 && x_dec[5] == 1 && (!half_held || !half_next);
+      half_next = centre_path(entry, 1) == 1;
+      half_now = count >= 15 && path == 1 && (!half_held || !half_next);
       half_held = half_now;
       if (half_now) begin
-        out_i = dfe_halfband_fir(x_i);
-        out_q = dfe_halfband_fir(x_q);
-        out_t = x_t[5];
+        out_i = dfe_halfband_fir(taps_from(x_i, 10));
+        out_q = dfe_halfband_fir(taps_from(x_q, 10));
+        out_t = x_t[15];
         produced = 1;
       end
 
       // Stage 1 feeds stage 2 on odd counts from 5 on, and stage 2 numbers y1 from 0 at the first one.
       if (count % 2 == 1 && count >= 5) begin
-        y1_i = dfe_halfband_fir(x_i);
-        y1_q = dfe_halfband_fir(x_q);
+        y1_i = dfe_halfband_fir(taps_from(x_i, 0));
+        y1_q = dfe_halfband_fir(taps_from(x_q, 0));
         y1_t = x_t[5];
         for (int k = 10; k > 0; k--) begin
           y_i[k] = y_i[k-1];
@@ -205,8 +237,8 @@ package dfe_model_pkg;
         y_i[0] = y1_i;
         y_q[0] = y1_q;
         y_t[0] = y1_t;
-        quarter_next = x_dec[3] == 2 && x_dec[13] == 2;
-        quarter_now = y1_count >= 5 && x_dec[5] == 2 && x_dec[15] == 2 && (!quarter_held || !quarter_next);
+        quarter_next = centre_path(entry, 1) == 2 && centre_path(entry, 2) == 2;
+        quarter_now = y1_count >= 5 && path == 2 && (!quarter_held || !quarter_next);
         quarter_held = quarter_now;
         if (quarter_now) begin
           out_i = dfe_halfband_fir(y_i);
@@ -341,7 +373,7 @@ package dfe_model_pkg;
     // One FIFO word read by the lane.
     function void push_word(dfe_word_t word);
       bit spaced2;
-      int dec;
+      dfe_entry_t entry;
       bit produced;
       longint out_i;
       longint out_q;
@@ -355,13 +387,13 @@ package dfe_model_pkg;
       last_spaced2 = spaced2;
       words_used++;
 
-      dec = dfe_decim_of(entry_of(dec_slot), spaced2);
+      entry = entry_of(dec_slot);
       if (lag_left > 0) begin
         lag_left--;
         if (lag_left == 0)
           dec_slot = slot;
       end
-      produced = halfband.push(longint'(word.i), longint'(word.q), word.ts, dec, out_i, out_q, out_t);
+      produced = halfband.push(longint'(word.i), longint'(word.q), word.ts, spaced2, entry, out_i, out_q, out_t);
       if (!produced)
         return;
       for (int k = 0; k < 3; k++) begin

@@ -6,7 +6,9 @@ module dfe_halfband (
   input  logic signed [23:0] in_i,
   input  logic signed [23:0] in_q,
   input  logic        [15:0] in_time,
-  input  logic         [1:0] in_dec,
+  input  logic               in_spaced2,
+  input  logic         [1:0] dec_w,
+  input  logic         [1:0] dec_n,
   output logic               in_produces,
   output logic               out_valid,
   output logic signed [23:0] out_i,
@@ -20,6 +22,13 @@ module dfe_halfband (
   // cycle 6 and out_q in cycle 7, so the latency from in_valid to out_valid is 9 cycles for all of
   // them. Inputs are at least 2 cycles apart.
   localparam int LAST = 7;
+
+  // Every path leaves with the centre x[n-15]. Dec 1 and dec 2 read it from the stage-one tap line,
+  // which is 10 taps longer than the filter for this.
+  localparam int CENTRE = 15;
+  localparam int SPAN = 25;     // spacings kept, back to x[n-25], the oldest input under stage two
+  localparam int TAPS = 21;
+  localparam int TIMES = 18;
 
   localparam logic [1:0] PATH_DIRECT = 2'd0;
   localparam logic [1:0] PATH_HALF = 2'd1;
@@ -57,11 +66,14 @@ module dfe_halfband (
 
   // STAGE COUNTERS
 
-  // Sample counts run 0, 1, ... 7 and then alternate between 6 and 7, so that bit 0 is the parity
-  // and a count of 5 or more stays visible.
-  logic [2:0] input_count;
+  // Sample counts run up and then alternate between their last two values, so that bit 0 is the
+  // parity and a count of 5 (15 for inputs) or more stays visible.
+  logic [4:0] input_count;
   logic [2:0] half_count;
   logic       input_real;
+  logic       centre_real;
+  logic       window_real;
+  logic       span_real;
   logic       makes_half;
 
   always_ff @(posedge clk) begin
@@ -69,7 +81,7 @@ module dfe_halfband (
       input_count <= '0;
       half_count <= '0;
     end else if (in_valid) begin
-      input_count <= (input_count == 3'd7) ? 3'd6 : input_count + 3'd1;
+      input_count <= (input_count == 5'd27) ? 5'd26 : input_count + 5'd1;
       if (makes_half) begin
         half_count <= (half_count == 3'd7) ? 3'd6 : half_count + 3'd1;
       end
@@ -77,45 +89,82 @@ module dfe_halfband (
   end
 
   // PATH CHOICE
-  // An output follows the code of the input whose time it carries (code_line[k] is x[n-1-k]).
-  // Dec 2 and dec 4 give their first output at once and their last one regardless of parity,
-  // so that a path change leaves no gap wider than either period. The first input after a
-  // restart takes the code of the second, because its spacing reaches back across the restart.
-  logic [1:0] code_line [15];
-  logic [1:0] input_code;
+  // An output follows the code of its centre x[n-15] (spaced_line[k] is the spacing of x[n-1-k]).
+  // Codes are taken from the current entry when the centre is chosen, so a numerology switch
+  // changes the path of every centre chosen after it. Dec 2 and dec 4 give their first output at
+  // once and their last one regardless of parity, so that a path change leaves no gap wider than
+  // either period. The first input after a restart takes the spacing of the second, because its
+  // own spacing reaches back across the restart.
+  logic       spaced_line [SPAN];
   logic [1:0] path;
+  logic [1:0] next_path;       // code of x[n-14]
+  logic [1:0] next_quarter;    // code of x[n-13], the next stage-two centre
   logic       half_held;       // previous input gave a dec 2 output
   logic       quarter_held;    // previous stage-two sample gave a dec 4 output
   logic       makes_direct;
   logic       makes_half_output;
   logic       makes_quarter;
 
+  function automatic logic [1:0] path_of(input logic spaced2, input logic [1:0] code_w,
+                                         input logic [1:0] code_n);
+    logic [1:0] code;
+    code = spaced2 ? code_n : code_w;
+    return (code == 2'd0) ? PATH_DIRECT : (code == 2'd1) ? PATH_HALF : PATH_QUARTER;
+  endfunction
+
+  // Path of the centre x[n-15+ahead]. Where the spacing changes under a filter's taps, the
+  // filter would move the sample's time, so the sample falls back to a shorter path: dec 4 to
+  // dec 2 when x[n-5] or x[n-25] is spaced unlike the centre, and dec 2 to dec 1 when x[n-10] or
+  // x[n-20] is.
+  function automatic logic [1:0] centre_path(input int ahead);
+    logic       centre_spaced;
+    logic [1:0] code;
+    logic       second_mixed;
+    logic       first_mixed;
+    centre_spaced = spaced_line[CENTRE-1-ahead];
+    code = path_of(centre_spaced, dec_w, dec_n);
+    second_mixed = (spaced_line[CENTRE-11-ahead] != centre_spaced)
+                 | (span_real & (spaced_line[SPAN-1-ahead] != centre_spaced));
+    first_mixed = (spaced_line[CENTRE-6-ahead] != centre_spaced)
+                | (window_real & (spaced_line[CENTRE+4-ahead] != centre_spaced));
+    if ((code == PATH_QUARTER) & second_mixed) begin
+      code = PATH_HALF;
+    end
+    if ((code == PATH_HALF) & first_mixed) begin
+      code = PATH_DIRECT;
+    end
+    return code;
+  endfunction
+
   always_comb begin
-    input_code = (in_dec == 2'd0) ? PATH_DIRECT : (in_dec == 2'd1) ? PATH_HALF : PATH_QUARTER;
-    input_real = input_count >= 3'd5;
+    input_real = input_count >= 5'd5;
+    centre_real = input_count >= 5'd15;
+    window_real = input_count >= 5'd20;
+    span_real = input_count >= 5'd25;
     makes_half = input_real & input_count[0];
-    path = code_line[4];
-    makes_direct = input_real & (path == PATH_DIRECT);
-    makes_half_output = input_real & (path == PATH_HALF)
-                      & (!half_held | (code_line[3] != PATH_HALF));
-    makes_quarter = makes_half & (half_count >= 3'd5)
-                  & (path == PATH_QUARTER) & (code_line[14] == PATH_QUARTER)
-                  & (!quarter_held | (code_line[2] != PATH_QUARTER) | (code_line[12] != PATH_QUARTER));
+    path = centre_path(0);
+    next_path = centre_path(1);
+    next_quarter = centre_path(2);
+    makes_direct = centre_real & (path == PATH_DIRECT);
+    makes_half_output = centre_real & (path == PATH_HALF)
+                      & (!half_held | (next_path != PATH_HALF));
+    makes_quarter = makes_half & (half_count >= 3'd5) & (path == PATH_QUARTER)
+                  & (!quarter_held | (next_path != PATH_QUARTER) | (next_quarter != PATH_QUARTER));
     in_produces = in_valid & (makes_direct | makes_half_output | makes_quarter);
   end
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      for (int k = 0; k < 15; k++) begin
-        code_line[k] <= PATH_DIRECT;
+      for (int k = 0; k < SPAN; k++) begin
+        spaced_line[k] <= 1'b0;
       end
       half_held <= 1'b0;
       quarter_held <= 1'b0;
     end else if (in_valid) begin
-      code_line[0] <= input_code;
-      code_line[1] <= (input_count == 3'd1) ? input_code : code_line[0];
-      for (int k = 2; k < 15; k++) begin
-        code_line[k] <= code_line[k-1];
+      spaced_line[0] <= in_spaced2;
+      spaced_line[1] <= (input_count == 5'd1) ? in_spaced2 : spaced_line[0];
+      for (int k = 2; k < SPAN; k++) begin
+        spaced_line[k] <= spaced_line[k-1];
       end
       half_held <= makes_half_output;
       if (makes_half) begin
@@ -194,20 +243,20 @@ module dfe_halfband (
 
   // STAGE ONE TAPS
 
-  logic signed [23:0] first_i [11];
-  logic signed [23:0] first_q [11];
-  logic        [15:0] first_time [8];
+  logic signed [23:0] first_i [TAPS];
+  logic signed [23:0] first_q [TAPS];
+  logic        [15:0] first_time [TIMES];
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      for (int k = 0; k < 11; k++) begin
+      for (int k = 0; k < TAPS; k++) begin
         first_i[k] <= '0;
         first_q[k] <= '0;
       end
     end else if (sample_valid) begin
       first_i[0] <= sample_i;
       first_q[0] <= sample_q;
-      for (int k = 1; k < 11; k++) begin
+      for (int k = 1; k < TAPS; k++) begin
         first_i[k] <= first_i[k-1];
         first_q[k] <= first_q[k-1];
       end
@@ -217,7 +266,7 @@ module dfe_halfband (
   always_ff @(posedge clk) begin
     if (sample_valid) begin
       first_time[0] <= sample_time;
-      for (int k = 1; k < 8; k++) begin
+      for (int k = 1; k < TIMES; k++) begin
         first_time[k] <= first_time[k-1];
       end
     end
@@ -255,12 +304,36 @@ module dfe_halfband (
     first_result = saturate(first_sum);
   end
 
-  // Dec 2 outputs can come from any input, so the stage-one result is delayed to the output
-  // cycles (I in 6, Q in 7) instead of being read from the stage-two taps.
+  // CENTRE ARITHMETIC
+  // The same filter on the taps around x[n-15] gives the dec 2 output. Dec 2 outputs can come
+  // from any input, so its result is delayed to the output cycles (I in 6, Q in 7).
+  logic signed [23:0] centre_taps [11];
+  logic signed [24:0] centre_outer;
+  logic signed [24:0] centre_middle;
+  logic signed [24:0] centre_inner;
+  logic signed [23:0] centre_centre;
+  logic signed [24:0] centre_sum;      // filter output before clamping
   logic signed [23:0] half_delay [3];
 
+  always_comb begin
+    for (int k = 0; k < 11; k++) begin
+      centre_taps[k] = slot[1] ? first_i[k + CENTRE - 5] : first_q[k + CENTRE - 5];
+    end
+  end
+
   always_ff @(posedge clk) begin
-    half_delay[0] <= first_result;
+    centre_outer <= 25'(centre_taps[0]) + 25'(centre_taps[10]);
+    centre_middle <= 25'(centre_taps[2]) + 25'(centre_taps[8]);
+    centre_inner <= 25'(centre_taps[4]) + 25'(centre_taps[6]);
+    centre_centre <= centre_taps[5];
+  end
+
+  always_ff @(posedge clk) begin
+    centre_sum <= 25'(shift_add(centre_outer, centre_middle, centre_inner, centre_centre) >>> 9);
+  end
+
+  always_ff @(posedge clk) begin
+    half_delay[0] <= saturate(centre_sum);
     half_delay[1] <= half_delay[0];
     half_delay[2] <= half_delay[1];
   end
@@ -339,12 +412,12 @@ module dfe_halfband (
     if (slot_output[6]) begin
       case (slot_path[6])
         PATH_DIRECT: begin
-          out_i <= first_i[5 + int'(moved_output_i)];
-          out_time <= first_time[moved_output_i[1] ? 7 : 5 + int'(moved_output_i[0])];
+          out_i <= first_i[CENTRE + int'(moved_output_i)];
+          out_time <= first_time[moved_output_i[1] ? CENTRE + 2 : CENTRE + int'(moved_output_i[0])];
         end
         PATH_HALF: begin
           out_i <= half_delay[2];
-          out_time <= first_time[moved_output_i[1] ? 7 : 5 + int'(moved_output_i[0])];
+          out_time <= first_time[moved_output_i[1] ? CENTRE + 2 : CENTRE + int'(moved_output_i[0])];
         end
         default: begin
           out_i <= second_result;
@@ -357,7 +430,7 @@ module dfe_halfband (
   always_ff @(posedge clk) begin
     if (slot_output[7]) begin
       case (slot_path[7])
-        PATH_DIRECT: out_q <= first_q[5 + int'(moved_output_q)];
+        PATH_DIRECT: out_q <= first_q[CENTRE + int'(moved_output_q)];
         PATH_HALF: out_q <= half_delay[2];
         default: out_q <= second_result;
       endcase

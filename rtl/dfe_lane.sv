@@ -146,15 +146,11 @@ module dfe_lane (
   logic [3:0]  current_log2;
   logic [10:0] current_cp;
   logic [10:0] current_cp_first;
-  logic [1:0]  selected_dec;
-  logic [1:0]  in_dec;
   logic        tick;
   logic        tick_at_slot_end;
   logic        switched;
   logic        switch_now;
 
-  assign selected_dec = last_spaced2 ? current_dec_n : current_dec_w;
-  assign in_dec = (selected_dec == 2'd3) ? 2'd2 : selected_dec;
   assign switch_now = tick & tick_at_slot_end & switch_armed & !switched
                     & (writer_slot == switch_slot);
 
@@ -207,7 +203,9 @@ module dfe_lane (
     .in_i       (word[63:40]),
     .in_q       (word[39:16]),
     .in_time    (word[15:0]),
-    .in_dec     (in_dec),
+    .in_spaced2 (last_spaced2),
+    .dec_w      (current_dec_w),
+    .dec_n      (current_dec_n),
     .in_produces(in_produces),
     .out_valid  (decimated_valid),
     .out_i      (decimated_i),
