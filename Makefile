@@ -136,16 +136,23 @@ mutants:
 early: $(LAYOUT_DIR)/marshfield_dfe.placed.def
 	$(SIGNOFF) --early $(LAYOUT_DIR)/marshfield_dfe.placed.def
 
-# The routed layout against the checks that need no GDS: placement, macros, supplies,
-# routing and slack in every mode and corner. Unconstrained ends and constraints that
-# match nothing are judged by the early run on the placed DEF.
+# The routed layout against the checks that need no GDS: placement, macros, supplies
+# and slack in every mode and corner. Unconstrained ends and constraints that match
+# nothing are judged by the early run on the placed DEF. Router DRC violations and open
+# nets stop the final stage of the flow; the sign-off's own routing check runs in make
+# signoff.
 routed: $(LAYOUT_DIR)/final.odb
-	$(SIGNOFF) --only lock,placement,macros,grid,routing,slack --out build/signoff/routed
+	$(SIGNOFF) --only lock,placement,macros,grid,slack --out build/signoff/routed
 
-layout-checks: check_floorplan check_floorplan_cases
+layout-checks: check_floorplan check_floorplan_cases routing-clean-case
 
-# The equivalence bad case in CI is the one that the checker refutes within minutes.
-test: mutants early layout-checks routed equivalence equivalence-case-inverted_ack
+# The parts run side by side: the mutant run beside synthesis and placement, the early
+# run beside the clock tree and routing, and equivalence beside the routed checks.
+TEST_JOBS ?= 4
+TEST_PARTS = mutants early layout-checks routed equivalence equivalence-case-inverted_ack
+
+test:
+	$(MAKE) -j $(TEST_JOBS) --output-sync=target $(TEST_PARTS)
 
 # The whole sign-off run on the routed layout and GDS, then the project's own checks:
 # netlist simulations, clock trees, cell figures.

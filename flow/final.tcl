@@ -10,7 +10,12 @@ check_placement
 # The router counts what is left; extraction is not run in this session, since it
 # drops the router's patches from the database.
 detailed_route -check_only -output_drc $build/final_drc.rpt
-check_wiring
+set wiring_faults [check_wiring]
+
+# A router DRC violation or an open net stops the flow here, so CI needs no second
+# pass over the routing.
+set drc_report $build/final_drc.rpt
+source [file dirname [info script]]/../scripts/routing_clean.tcl
 
 # VIEWS
 write_db $build/final.odb

@@ -77,3 +77,16 @@ clock_check_cases:
 layout-figures:
 	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) -k -j $(CHECK_JOBS) clock_check cell_figures; \
 	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) -k clock_check_cases clock_check_summary
+
+# ROUTING CHECK CASE
+# The final stage's routing check must stop on a router DRC report with one violation.
+routing-clean-case:
+	@echo 'set drc_report tests/cases/routing/short.rpt; set wiring_faults 0; source scripts/routing_clean.tcl' \
+	    > build/routing_clean_case.tcl
+	@if tclsh build/routing_clean_case.tcl > build/routing_clean_case.log 2>&1; then \
+	    echo "FAIL routing-clean-case: a report with a violation passed"; exit 1; \
+	elif ! grep -q "routing check: 1 router DRC violations" build/routing_clean_case.log; then \
+	    echo "FAIL routing-clean-case: stopped without a finding"; cat build/routing_clean_case.log; exit 1; \
+	else \
+	    echo "refused tests/cases/routing/short.rpt"; \
+	fi
