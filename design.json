@@ -81,9 +81,9 @@
     "seconds": 40,
     "plusargs": [
       "+test=workload +seed=1",
-      "+test=throughput_w +seed=2",
-      "+test=throughput_n +seed=3",
+      "+test=throughput +seed=2",
       "+test=mode_switch +seed=4",
+      "+test=decimation_switch +seed=13",
       "+test=numerology +seed=5",
       "+test=timing_advance +seed=6",
       "+test=ready +seed=7",

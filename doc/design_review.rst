@@ -91,8 +91,9 @@ runs.
      - The figures are the lane capacity, counted as samples taken from the
        four FIFOs per nanosecond while every FIFO holds data. The power
        workload is a separate run at the specified periods.
-     - throughput_w and throughput_n (``FIGURE throughput_w_gsps`` and
-       ``FIGURE throughput_n_gsps``, at least 10,000 core cycles), workload.
+     - throughput (``FIGURE throughput_w_gsps`` and
+       ``FIGURE throughput_n_gsps``, each over at least 10,000 core cycles),
+       workload.
    * - DR8
      - core_clk pauses for several ns across a W to N switch, so an FFT
        engine on pll_a or pll_b repeats or loses a sample.

@@ -60,7 +60,7 @@ The deframer delivers 640 Msps per stream in mode W (a sample in every
 dfr_clk cycle) and 320 Msps in mode N (at most every other cycle). It cannot
 offer the capacity, so the throughput figures are measured as samples taken
 from the four FIFOs per nanosecond while every FIFO holds data (the
-throughput runs). The drain margin of a FIFO is the capacity over the arrival
+throughput run). The drain margin of a FIFO is the capacity over the arrival
 rate:
 
 * mode W: 705 - 640 = 65 Msps, 10.2 %
@@ -625,22 +625,26 @@ check gives, as the worst timing error over all lanes:
 =================================== ====================== =======================
 Bench run                           Output samples         Share of the limit
 =================================== ====================== =======================
-decimation_switch, entry 0          0.00063                0.04
-decimation_switch, entry 1          0.00043                0.03
+decimation_switch, seed 13, entry 0 0.00063                0.04
+decimation_switch, seed 13, entry 1 0.00044                0.03
+decimation_switch, seed 13, entry 3 0.00198                0.13
 mode_switch, seed 4                 0.00043                0.03
 numerology, seed 5                  0.00062                0.04
 =================================== ====================== =======================
 
-The decimation_switch runs switch W to N and N to W twice under traffic on
-one entry, with the four streams skewed by 0 to 3 dfr periods so that each
-lane meets the step at another decimation phase. On the first design, which
-took the path from the newest input, mode_switch and numerology failed at
-0.060 output samples (3.85 of the limit). On the design before the common
-centre, decimation_switch failed at 1.37 output samples on entry 0, where the
-dec 4 path left a gap of 12 or 13 dfr periods, and at 0.028 on entry 1. The
-requirement of timing continuous to 1/64 sample across a mode switch is met in
-these runs, apart from the transient outputs that the tone check leaves out
-(Half-band decimator).
+The decimation_switch run takes entries 0, 1 and 3 in turn, each after a lane
+restart, and switches the mode five times under traffic on each. The four
+streams are skewed by 0 to 3 dfr periods so that each lane meets the step at
+another decimation phase. Entry 3 keeps decimation 4 in both modes, but the
+step still halves the input spacing under the half-band taps. The tone check
+leaves out 64 transient samples on entry 3, against 19 on entry 0 and 25 on
+entry 1. On the first design, which took the path from the newest input,
+mode_switch and numerology failed at 0.060 output samples (3.85 of the limit).
+On the design before the common centre, decimation_switch failed at 1.37
+output samples on entry 0, where the dec 4 path left a gap of 12 or 13 dfr
+periods, and at 0.028 on entry 1. The requirement of timing continuous to 1/64
+sample across a mode switch is met in these runs, apart from the transient
+outputs that the tone check leaves out (Half-band decimator).
 
 ``clk_core_out`` leaves the east edge from a sink of the core tree, through
 its own port buffer, so that the FFT engine runs on the edges that launch and

@@ -820,7 +820,7 @@ module marshfield_dfe_tb;
     real        total;
     real        cycles;
     real        core_ns;
-    watchdog_ns = 30000.0;
+    watchdog_ns = $realtime + 30000.0;
     release_resets();
     entry = make_entry(32'h0100_0000, 0, 0, 6, 16, 16);
     core_ns = mode_w ? 0.001 * pll_a_ps : 0.001 * pll_b_ps;
@@ -1022,51 +1022,83 @@ module marshfield_dfe_tb;
       check_switch_at_slot_edge(j);
   endtask
 
-  // Mode switches on a reset-table entry whose dec_w and dec_n differ, so the decimation changes at the
-  // deframer's rate step. The entry keeps its step and codes and gets a short frame. The streams are skewed
-  // so that each lane meets the step at another phase of its decimation.
+  // Mode switches under traffic on entries 0, 1 and 3 of the reset table, one epoch each (+entry=E runs E
+  // alone). Each entry keeps its step and codes and gets a short frame. The lanes restart on it with the other
+  // mode requested, so the first of its five switches falls at the restart. The streams are skewed so that
+  // each lane meets the rate step at another phase of its decimation.
   task automatic test_decimation_switch();
+    int         entries [$];
     int         table_entry;
+    int         first_switch;
+    int         spacing;
     dfe_entry_t entry;
     real        worst;
-    if (!$value$plusargs("entry=%d", table_entry))
-      table_entry = 0;
-    watchdog_ns = 60000.0;
+    if ($value$plusargs("entry=%d", table_entry))
+      entries = '{table_entry};
+    else
+      entries = '{0, 1, 3};
+    watchdog_ns = 60000.0 * real'(entries.size());
     release_resets();
-    entry = reset_entry(table_entry);
-    entry.fft_log2 = 4;
-    entry.cp = 16;
-    entry.cp_first = 20;
-    if (entry.dec_w == entry.dec_n)
-      fail($sformatf("entry %0d keeps its decimation across a mode switch", table_entry));
     for (int s = 0; s < LANES; s++)
       dfr_skew[s] = s;
-    control_write(4'h0, 1'b0, table_entry);
-    start_epoch(entry, 4'hF, 1'b1, 1'b1);
-    traffic_set(TRAFFIC_HALF);
-    wait_status(32'h1, 32'h1, 20000.0, "mode W");
-    traffic_set(TRAFFIC_FULL);
-    #1500;
 
-    // Two rounds, so the rate steps meet other phases
-    for (int round = 0; round < 2; round++) begin
-      enter_mode_n();
-      wait_status(32'hF00, 32'hF00, 2000.0, "every lane spaced 2");
-      #(1200.0 + 700.0 * real'(round));
-      enter_mode_w();
-      #(1500.0 + 900.0 * real'(round));
+    foreach (entries[j]) begin
+      table_entry = entries[j];
+      entry = reset_entry(table_entry);
+      entry.fft_log2 = 4;
+      entry.cp = 16;
+      entry.cp_first = 20;
+
+      // Entry 3 keeps decimation 4 in both modes, but the rate step still halves the input spacing under the
+      // half-band taps, so it is switched too. Only an entry that one of the modes cannot use is refused.
+      for (int spaced2 = 0; spaced2 < 2; spaced2++) begin
+        spacing = (spaced2 + 1) << dfe_decim_of(entry, spaced2);
+        if (longint'(entry.step) < (longint'(spacing) << 24))
+          fail($sformatf("entry %0d cannot be used in mode %s: step %0.3f dfr periods, spacing %0d", table_entry,
+                         spaced2 ? "N" : "W", real'(entry.step) / 16777216.0, spacing));
+      end
+
+      // Restart on the entry with the other mode requested
+      first_switch = clock_switch_time.size();
+      control_write(4'h0, control_mode, table_entry);
+      start_epoch(entry, 4'hF, !control_mode, 1'b1);
+      traffic_set(TRAFFIC_HALF);
+      if (control_mode) begin
+        wait_status(32'h1, 32'h1, 20000.0, "mode W");
+        traffic_set(TRAFFIC_FULL);
+      end else begin
+        wait_status(32'h1, 32'h0, 20000.0, "mode N");
+        wait_status(32'hF00, 32'hF00, 2000.0, "every lane spaced 2");
+      end
+      #1500;
+
+      // Two rounds, so the rate steps meet other phases
+      for (int step = 0; step < 4; step++) begin
+        if (control_mode) begin
+          enter_mode_n();
+          wait_status(32'hF00, 32'hF00, 2000.0, "every lane spaced 2");
+          #(1200.0 + 700.0 * real'(step / 2));
+        end else begin
+          enter_mode_w();
+          #(1500.0 + 900.0 * real'(step / 2));
+        end
+      end
+      drain(400);
+      epoch_end();
+
+      // Per-entry results
+      expect_no_drops($sformatf("the mode switches on entry %0d", table_entry));
+      worst = board.epoch_worst_phase;
+      $display("FIGURE decimation_switch_entry%0d_timing_error %0.5f", table_entry, worst / 64.0);
+      note($sformatf("entry %0d: worst timing error %0.5f output samples, %0.2f of the 1/64-sample limit", table_entry,
+                     worst / 64.0, worst));
+      if (clock_switch_time.size() - first_switch != 5)
+        fail($sformatf("entry %0d: %0d core_clk switches seen, 5 expected", table_entry,
+                       clock_switch_time.size() - first_switch));
+      for (int k = first_switch; k < clock_switch_time.size() && k < first_switch + 5; k++)
+        check_switch_at_slot_edge(k);
     end
-    drain(400);
-    epoch_end();
-    expect_no_drops("the mode switches");
-    worst = board.epoch_worst_phase;
-    $display("FIGURE decimation_switch_entry%0d_timing_error %0.5f", table_entry, worst / 64.0);
-    note($sformatf("entry %0d: worst timing error %0.5f output samples, %0.2f of the 1/64-sample limit", table_entry,
-                   worst / 64.0, worst));
-    if (clock_switch_time.size() != 5)
-      fail($sformatf("%0d core_clk switches seen, 5 expected", clock_switch_time.size()));
-    for (int j = 0; j < clock_switch_time.size() && j < 5; j++)
-      check_switch_at_slot_edge(j);
+
     for (int s = 0; s < LANES; s++)
       dfr_skew[s] = 0;
   endtask
@@ -1769,17 +1801,14 @@ module marshfield_dfe_tb;
     end
   end
 
+  // The mode N measurement starts from all three resets, as it would at power-up.
   initial begin
     wait (run_started);
-    if (test_name == "throughput_w") begin
+    if (test_name == "throughput") begin
       test_throughput(1'b1);
-      run_done = 1'b1;
-    end
-  end
-
-  initial begin
-    wait (run_started);
-    if (test_name == "throughput_n") begin
+      rst_core_n = 1'b0;
+      rst_dfr_n = 1'b0;
+      rst_cfg_n = 1'b0;
       test_throughput(1'b0);
       run_done = 1'b1;
     end
@@ -1867,7 +1896,7 @@ module marshfield_dfe_tb;
 
   initial begin
     wait (run_started);
-    if (test_name != "workload" && test_name != "throughput_w" && test_name != "throughput_n" && test_name != "mode_switch" && test_name != "decimation_switch" && test_name != "numerology" && test_name != "timing_advance" && test_name != "ready" && test_name != "resets_alone" && test_name != "resets_together" && test_name != "registers" && test_name != "powerup" && test_name != "corner_cases") begin
+    if (test_name != "workload" && test_name != "throughput" && test_name != "mode_switch" && test_name != "decimation_switch" && test_name != "numerology" && test_name != "timing_advance" && test_name != "ready" && test_name != "resets_alone" && test_name != "resets_together" && test_name != "registers" && test_name != "powerup" && test_name != "corner_cases") begin
       fail($sformatf("unknown run %s", test_name));
       run_done = 1'b1;
     end
