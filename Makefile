@@ -171,3 +171,4 @@ readme-picture: $(LAYOUT_DIR)/final.png
 include tools/sim.mk
 include tools/equiv.mk
 include scripts/checks.mk
+include scripts/power.mk
