@@ -149,7 +149,7 @@ layout-checks: check_floorplan check_floorplan_cases routing-clean-case
 # The parts run side by side: the mutant run beside synthesis and placement, the early
 # run beside the clock tree and routing, and equivalence beside the routed checks.
 TEST_JOBS ?= 4
-TEST_PARTS = mutants early layout-checks routed equivalence equivalence-case-inverted_ack
+TEST_PARTS = mutants early layout-checks routed equivalence equivalence-cases
 
 test:
 	$(MAKE) -j $(TEST_JOBS) --output-sync=target $(TEST_PARTS)
@@ -172,3 +172,4 @@ include tools/sim.mk
 include tools/equiv.mk
 include scripts/checks.mk
 include scripts/power.mk
+include scripts/handoff.mk
