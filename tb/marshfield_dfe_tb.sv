@@ -341,6 +341,7 @@ module marshfield_dfe_tb;
   int       dfr_skew [4] = '{0, 0, 0, 0};
   bit [3:0] traffic_lanes = 4'hF;
   longint   traffic_from = 0;
+  int       skip_offset = -1;              // full-rate word left out, counted from each stream's first
   longint   dfr_edge = 0;
   int       word_budget = -1;
   int       budget_used [4];
@@ -370,6 +371,8 @@ module marshfield_dfe_tb;
         TRAFFIC_RANDOM: valid = random_next() % 2 == 1;
         default:        valid = 1'b0;
       endcase
+      if (traffic == TRAFFIC_FULL && skip_offset >= 0 && edge_next == traffic_from + dfr_skew[s] + skip_offset)
+        valid = 1'b0;
       if (!traffic_lanes[s] || (word_budget >= 0 && budget_used[s] >= word_budget))
         valid = 1'b0;
       if (single_word)
@@ -1679,12 +1682,40 @@ module marshfield_dfe_tb;
     epoch_end();
   endtask
 
+  // From numerology 2 to 0 in mode W with only lane s enabled and fed.
+  task automatic lone_lane_switch(input int s);
+    int     seen;
+    longint limit;
+    traffic_lanes = 4'(1 << s);
+    control_write(4'h0, 1'b1, 2);
+    program_entry(0, entry_122(5, 16, 16));
+    start_epoch(entry_491(4, 16, 16), 4'(1 << s), 1'b1, 1'b1);
+    traffic_set(TRAFFIC_FULL);
+    while (board.win_first[s].size() < 3)
+      wait_core_edges(8);
+    request_numerology(0);
+    wait_status(32'h70, 32'h00, 20000.0, $sformatf("numerology 0 in the reader of lane %0d alone", s));
+    seen = board.win_first[s].size();
+    limit = core_edge + 4000;
+    while (board.win_first[s].size() < seen + 2 && core_edge < limit)
+      wait_core_edges(8);
+    if (board.win_first[s].size() < seen + 2)
+      fail($sformatf("lane %0d alone: no window after STATUS showed numerology 0", s));
+    else if (board.observed_length(s, seen) != 32)
+      fail($sformatf("lane %0d alone: STATUS shows numerology 0, but the next window has %0d samples, not 32", s,
+                     board.observed_length(s, seen)));
+    drain(400);
+    epoch_end();
+    expect_no_drops($sformatf("the switch in lane %0d alone", s));
+  endtask
+
   // Cases the other runs leave out: a lane that starts one period late with lane 3 off, decimation 4 by
-  // both codes, a switch away from a 256-point entry, a register read under test_mode, and mode requests
-  // that must wait across a lane restart or with no lane enabled.
+  // both codes and from the first output, a switch away from a 256-point entry, numerology switches in a
+  // lone lane, a restart whose first centres take two paths, a register read under test_mode, and mode
+  // requests that must wait across a lane restart or with no lane enabled.
   task automatic test_corner_cases();
     int switches;
-    watchdog_ns = 45000.0;
+    watchdog_ns = 60000.0;
     release_resets();
 
     // Late lane and disabled lane
@@ -1713,6 +1744,22 @@ module marshfield_dfe_tb;
     drain(400);
     epoch_end();
 
+    // Decimation 4 from the first output
+    // With cp_first 0 the first window starts at the first Farrow output, whose taps still hold the warm-up
+    // samples of the restart. The streams are skewed both ways, so that each lane but the latest starts at a
+    // mu above 0, where the oldest tap counts. Warm-up samples are not the tone, so only the model compares.
+    for (int flip = 0; flip < 2; flip++) begin
+      for (int s = 0; s < LANES; s++)
+        dfr_skew[s] = flip ? LANES - 1 - s : s;
+      start_epoch(make_entry(32'h0A6A_AAAB, 2, 2, 4, 16, 0), 4'hF, 1'b0, 1'b0);
+      traffic_set(TRAFFIC_HALF);
+      #2000;
+      drain(400);
+      epoch_end();
+    end
+    for (int s = 0; s < LANES; s++)
+      dfr_skew[s] = 0;
+
     // Switch away from N = 256 in mode W
     start_epoch(entry_245(4, 20, 24), 4'hF, 1'b1, 1'b1);
     traffic_set(TRAFFIC_HALF);
@@ -1728,6 +1775,25 @@ module marshfield_dfe_tb;
     drain(400);
     epoch_end();
     expect_no_drops("the switch from N = 256");
+
+    // Numerology switch in a lone lane
+    // No other lane can hold the switch back, so the lane's own report of its readers' numerology decides
+    // when the switch is done. Windows of the new length must follow that.
+    for (int s = 0; s < LANES; s++)
+      lone_lane_switch(s);
+    traffic_lanes = 4'hF;
+
+    // Restart at 640 Msps with the sixth word missing
+    // The gap sends centre x[0] to decimation 1 and x[1] to decimation 2, so the first dec 2 sample
+    // reaches back to x[-4], which the restart must have cleared. With cp_first 0 that sample is in the
+    // first window, so again only the model compares.
+    skip_offset = 5;
+    start_epoch(entry_245(4, 16, 0), 4'hF, 1'b1, 1'b0);
+    traffic_set(TRAFFIC_FULL);
+    #1500;
+    drain(400);
+    epoch_end();
+    skip_offset = -1;
 
     // Register read under test_mode
     test_mode = 1'b1;
