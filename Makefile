@@ -14,7 +14,7 @@ FLOW_COMMON := flow/common.tcl flow/settings.tcl
 PNR_RUN = FLOW_BUILD=$(LAYOUT_DIR) NETLIST=$(NETLIST) $(PNR)
 
 
-.PHONY: synth floorplan pdn scan place cts_trial cts route final gds flow early-def check_floorplan check_floorplan_cases picture clean
+.PHONY: synth floorplan pdn scan place cts_trial cts route eco final gds flow early-def check_floorplan check_floorplan_cases picture clean
 
 # BUILD FOLDER
 # A working copy may hold build/ as a link to a cache folder; a fresh clone gets a plain one.
@@ -71,8 +71,17 @@ $(LAYOUT_DIR)/route.odb: flow/route.tcl $(FLOW_COMMON) $(CONSTRAINTS) $(LAYOUT_D
 	$(PNR_RUN) flow/route.tcl > $(LAYOUT_DIR)/route.log 2>&1 || (tail -20 $(LAYOUT_DIR)/route.log; exit 1)
 	grep "^SCENE" $(LAYOUT_DIR)/route.log
 
+# The timing ECO picks its cells on extracted wires in one session and swaps them in
+# a second, so that the database it writes never held extraction results.
+eco: $(LAYOUT_DIR)/eco.odb
+$(LAYOUT_DIR)/eco.odb: flow/eco_select.tcl flow/eco.tcl $(FLOW_COMMON) $(CONSTRAINTS) $(LAYOUT_DIR)/route.odb
+	$(PNR_RUN) flow/eco_select.tcl > $(LAYOUT_DIR)/eco_select.log 2>&1 || (tail -20 $(LAYOUT_DIR)/eco_select.log; exit 1)
+	grep "^SCENE\|^ECO" $(LAYOUT_DIR)/eco_select.log
+	$(PNR_RUN) flow/eco.tcl > $(LAYOUT_DIR)/eco.log 2>&1 || (tail -20 $(LAYOUT_DIR)/eco.log; exit 1)
+	grep "^ECO" $(LAYOUT_DIR)/eco.log
+
 final: $(LAYOUT_DIR)/final.odb
-$(LAYOUT_DIR)/final.odb: flow/final.tcl $(FLOW_COMMON) $(LAYOUT_DIR)/route.odb
+$(LAYOUT_DIR)/final.odb: flow/final.tcl $(FLOW_COMMON) $(LAYOUT_DIR)/eco.odb
 	$(PNR_RUN) flow/final.tcl > $(LAYOUT_DIR)/final.log 2>&1 || (tail -20 $(LAYOUT_DIR)/final.log; exit 1)
 
 # The final stage writes the DEF and the netlist with the database.

@@ -23,7 +23,9 @@ create_generated_clock -name clk_core_out -source $merge_out -master_clock core_
     -divide_by 1 -combinational [get_ports clk_core_out]
 
 # UNCERTAINTY
-foreach clock {pll_a pll_b core_clk dfr_clk cfg_clk} {
+# clk_core_out launches and captures the FFT port, so it carries the core clock's figures.
+set setup_uncertainty(clk_core_out) $setup_uncertainty(core_clk)
+foreach clock {pll_a pll_b core_clk clk_core_out dfr_clk cfg_clk} {
     set_clock_uncertainty -setup $setup_uncertainty($clock) [get_clocks $clock]
     set_clock_uncertainty -hold 8 [get_clocks $clock]
 }

@@ -4,7 +4,7 @@ set here [file dirname [info script]]
 # CLOCKS
 # pll_a and pll_b stay on for the mux leg flops, which are not scanned.
 array set period {scan_clk 10000 core_clk 10000 pll_a 709 pll_b 1356}
-array set setup_uncertainty {scan_clk 300 core_clk 300 pll_a 21.3 pll_b 40.7}
+array set setup_uncertainty {scan_clk 300 core_clk 300 clk_core_out 300 pll_a 21.3 pll_b 40.7}
 create_clock -name scan_clk -period $period(scan_clk) [get_ports clk_scan]
 create_clock -name pll_a -period $period(pll_a) [get_ports clk_pll_a]
 create_clock -name pll_b -period $period(pll_b) [get_ports clk_pll_b]
@@ -13,7 +13,7 @@ create_generated_clock -name core_clk -source [get_ports clk_scan] -master_clock
     -divide_by 1 -combinational $merge_out
 create_generated_clock -name clk_core_out -source $merge_out -master_clock core_clk \
     -divide_by 1 -combinational [get_ports clk_core_out]
-foreach clock {scan_clk core_clk pll_a pll_b} {
+foreach clock {scan_clk core_clk clk_core_out pll_a pll_b} {
     set_clock_uncertainty -setup $setup_uncertainty($clock) [get_clocks $clock]
     set_clock_uncertainty -hold 8 [get_clocks $clock]
 }

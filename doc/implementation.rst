@@ -199,7 +199,9 @@ that shift uses.
   for example), and hold uncertainty 8 ps. The unrounded 21.27 ps fails the
   sign-off check.
 * Port budgets count from the mean clock arrival at the registers, as the
-  sign-off helper gives them. Before the tree they count from the clock.
+  sign-off helper gives them. Before the tree they count from the clock. The
+  FFT port is the exception. Its budgets count from ``clk_core_out`` at its
+  pin, and that clock carries the core clock's uncertainty.
 * Every crossing (FIFO pointers, register port handshake, mux select and leg
   enables) and every reset input is bounded by ``set_max_delay
   -ignore_clock_latency`` at one period of the faster clock, with hold cut.
@@ -226,12 +228,56 @@ merge gate and every branch one clock gate. Then:
   0.16 um on M6 and M7, the next widths in the kit's table above the minimum.
 * The scan clock is held off in mode w, so one SLVT buffer is put in front of
   the eight clock pins of the mux's scan leg.
-* ``clk_core_out``'s port buffer is a sink of the core tree. It came out 35 ps
-  after the mean of the FFT port flops, so no delay buffer was added.
+* ``clk_core_out``'s port buffer is built as a sink of the core tree, which
+  puts its edge a leaf stage after the FFT port flops (35 ps at the tree stage,
+  38.9 ps routed in run 10). Since the FFT port is timed against
+  ``clk_core_out``, the stage moves the buffer up the tree one driver at a time
+  while it is more than 10 ps late, and adds delay buffers ahead of it while it
+  is more than 10 ps early. One move brought it from 328 to 289 ps against a
+  mean of 289 ps at the flops.
 * The stage reads the shift constraints and delays the deframer and
-  register-port trees at their roots (6 and 8 BUFx2) until their mean under
-  scan_clk lies 30 ps past the core tree's mean at the FFT port flops. Routed,
-  the small trees come out about that much earlier than estimated (run 9).
+  register-port trees at their roots with BUFx2 until their mean under
+  scan_clk is at most 15 ps before the core tree's mean at the FFT port flops.
+  The aim has no lead, as derived below.
+
+The small trees meet scan_clk at their test muxes, some 200 um from the south
+pin, while the core tree meets it at the scan leg beside the pin. That net is
+no clock net in mode w, which the trees are built in, so the estimate priced it
+with the platform's signal wire values (1.7 times M5's resistance). The router
+takes it as a clock and lays all but 0.3 um of its 198 um on M6 and M7. The
+tree stage now marks it as a clock net before it estimates the shift arrivals.
+
+We measured the run-10 layout under scan_clk at SS, with the tree stage's
+database estimated as that stage does it and the routed database with the
+sign-off SPEF. Each figure is the tree's mean arrival against the core tree's
+mean at the FFT port flops:
+
+===================================  ==============  ====================
+Arrivals                             Deframer tree   Register-port tree
+===================================  ==============  ====================
+Tree stage, scan clock net a signal  +27.8 ps        +22.2 ps
+Tree stage, scan clock net on M5     -21.1 ps        -5.7 ps
+Routed, extracted                    -20.6 ps        +0.8 ps
+===================================  ==============  ====================
+
+The scan clock net alone took 102.4 ps to the deframer mux and 66.8 ps to the
+register-port mux in the first estimate, against 46.0 ps and 34.4 ps routed.
+Extracted, it has 2.76 kOhm and 27.1 fF, about 14 Ohm and 0.14 fF per um,
+where the signal wire values give 32.3 Ohm and 0.17 fF per um and M5 gives
+19.3 Ohm.
+
+With that net priced as a clock, each of the three trees comes out 5 to 12 ps
+faster routed than estimated, so the trees move together. Against the core
+tree the routed small trees land within 6.5 ps of the estimate, and the lead
+is 0. The layers do not explain the old lead. The trunk rule covers the
+root nets of all three trees, the deframer and register-port delay chains
+included, and the nets ahead of each tree's first buffer run on M6 and M7 in
+all three.
+
+On the frozen netlist the corrected estimate puts the deframer tree 21 ps
+before the core tree with its old six delay buffers, so it now takes a seventh
+(about 24 ps). That comes out of the deframer tree's insertion margin against
+380 ps.
 
 Repair after the tree (``flow/cts_repair.tcl``), after global routing and on
 extracted wires after detailed routing (``flow/route.tcl``) reads modes w, n and
@@ -296,3 +342,116 @@ Routed                           64.2%        +0.8 ps        +2.4 ps      0 mark
 Modes n and shift keep over 200 ps of setup slack. The SLVT share is 13.4% of
 the standard cells (taps and fillers left out). The sign-off run on this
 layout is recorded in ``runs/``.
+
+Flops without a reset
+---------------------
+
+Every core_clk flop that holds control state is cleared by the core reset or by
+the lane restart, and the core reset drives the restart directly (commit
+``264bec3``). Before that change the restart followed the core reset one edge
+late, so on the first core_clk edge after ``rst_core_n`` every lane register
+kept its value from before the reset. At power-up that let the egress load a
+random skid-buffer entry and show ``fft_valid`` and ``fft_symbol`` for one
+cycle, which the FFT engine took as a window start (run record, Random start
+states of the workload).
+
+The datapath registers below have no reset. Each is loaded before it is read,
+or is read only behind a valid bit or a state that is reset. The reasons come
+from reading the RTL. The random-start runs exercised them in the workload run
+only.
+
+==========================  =================================================  =============================================================
+Module                      Register                                           Why its start value is never used
+==========================  =================================================  =============================================================
+``marshfield_dfe``          ``offer_time``                                     Loaded on every dfr_clk edge, during the reset too. A word is
+                                                                               written only behind ``offered``, which is reset.
+``dfe_sync`` (plain)        ``first_stage``, ``second_stage``                  Filled within two edges of their clock. The core-side copies
+                                                                               are read after the two clocked edges of the core reset, the
+                                                                               drop counts after the three-cycle warm-up, the acknowledge
+                                                                               after a register-port reset of four cfg_clk cycles or more
+                                                                               (Specification, Resets), and the dfr_clk copies once the
+                                                                               write side sees the core out of reset, two edges after the
+                                                                               core side has cleared its pointer.
+``dfe_ingress_fifo``        ``offered_data``                                   Loaded on every dfr_clk edge and written only behind
+                                                                               ``offered``.
+``dfe_cfg_port``            ``transfer_write``, ``transfer_address``,          Loaded on ``accept``. The core reads them only after
+                            ``transfer_wdata``                                 ``transfer_request``, which rises in the next cycle.
+``dfe_cfg_port``            ``acknowledge_held``                               Loaded every cycle. An answer also needs the synchronized
+                                                                               acknowledge, which is low while the core is in reset.
+``dfe_cfg_port``            ``cfg_rdata``                                      Loaded when a transfer is answered. Its start value is on the
+                                                                               ``cfg_rdata`` port until the first transfer, where it has no
+                                                                               meaning without ``cfg_ack``.
+``dfe_registers``           ``access_write``, ``access_address``,              Loaded in CAPTURE and used only in ACCESS, which follows.
+                            ``access_wdata``
+``dfe_registers``           ``transfer_rdata``                                 Loaded in ACCESS. The port takes it only after the
+                                                                               acknowledge that follows.
+``dfe_registers``           ``request_entry``                                  Loaded by every CONTROL write that changes the numerology
+                                                                               request. A switch arms only while the request differs from
+                                                                               ``writer_numerology``, which reset and restart make equal, so
+                                                                               such a write always comes first.
+``dfe_registers``           ``drop_count``                                     Loaded every cycle. EVENTS ignores it for three cycles after
+                                                                               reset.
+``dfe_sequencer``           ``reference_time_q``, ``time_distance``,           Loaded every cycle (``start_time`` is held in LOADING only).
+                            ``start_time``                                     The lanes take ``start_time`` at ``tau_load``, two cycles or
+                                                                               more after every lane is primed.
+``dfe_sequencer``           ``ta_data_pin``                                    Loaded every cycle. ``window_offset`` takes it only with
+                                                                               ``ta_valid_pin``, which is reset.
+``dfe_sequencer``           ``reference_slot_q``, ``slot_distance``,           Loaded every cycle and used only by ``arm``, which needs
+                            ``none_last_symbol_q``, ``none_last_symbol_qq``    ``run``, many cycles after a restart.
+``dfe_sequencer``           ``switch_entry``, ``switch_slot``                  Loaded by ``arm`` and read only while ``switch_armed``, which
+                                                                               ``arm`` sets and reset and restart clear.
+``dfe_lane``                ``word``                                           Loaded every cycle. The decimator takes it only with
+                                                                               ``word_valid``.
+``dfe_lane``                ``last_time``                                      Loaded on every FIFO read. The spacing counts only with
+                                                                               ``seen_sample``, which the core reset clears.
+``dfe_halfband``            ``sample_path``, ``sample_i``, ``sample_q``,       Loaded every cycle.
+                            ``sample_time``, ``slot_path``
+``dfe_halfband``            ``first_outer`` to ``first_sum``,                  Loaded every cycle from the tap lines, which are reset, and
+                            ``centre_outer`` to ``centre_sum``,                used only in output slots.
+                            ``half_delay``, ``second_outer`` to
+                            ``second_sum``
+``dfe_halfband``            ``first_time``, ``second_time``                    Shifted with each sample. An output reads the entry of its own
+                                                                               centre, which has been written, because outputs need 15
+                                                                               inputs (dec 1 and 2) or five stage-one results (dec 4) since
+                                                                               the restart.
+``dfe_halfband``            ``out_i``, ``out_q``, ``out_time``                 Loaded in output slots. The Farrow takes them only with
+                                                                               ``out_valid``, which is reset.
+``dfe_farrow``              ``line_i``, ``line_q``, ``line_time``              Shifted on each input. ``primed`` and every use of the line
+                                                                               wait for ``fill`` (reset) to count four inputs.
+``dfe_phase_accumulator``   ``phase``                                          Loaded by ``tau_load`` before the first decision, which needs
+                                                                               ``run``. The ``rst`` port is unused.
+``dfe_farrow``              ``mu_first``, ``mu_first_copy``, ``mu_second``,    Loaded on a decision or in the slots of a tick. The output
+                            ``mu_second_copy``, ``mu_third``                   takes a product only in slots 9 and 10 of a tick.
+``dfe_farrow``              coefficients and their delays, ``horner_first``,   Pipeline registers loaded every cycle.
+                            ``horner_second``
+``dfe_multiplier``          ``held``, ``delay``                                Pipeline registers loaded every cycle.
+``dfe_farrow``              ``out_i``, ``out_q``                               Loaded in slots 9 and 10. The aligner takes them only with
+                                                                               ``out_valid``, which is reset.
+``dfe_framer``              ``last_first``, ``last_other``                     Loaded every cycle. The first advance after a restart comes
+                                                                               several cycles later.
+``dfe_aligner``             ``half_frame[1]``                                  Loaded by the first ``switch_now`` after a restart. Writer and
+                                                                               reader enter half 1 only after it.
+``dfe_aligner``             ``pair_low``, ``staged_word``,                     Loaded with samples. They reach the SRAM or ``committed`` only
+                            ``staged_address``, ``staged_bank``,               behind ``staged_pending``, which is reset, and ``pair_low``
+                            ``staged_count``                                   only for the odd sample after it.
+``dfe_aligner``             ``base``, ``clamp``, ``lag``, ``all_written``,     Loaded every cycle from reset state. ``window_ready`` waits for
+                            ``window_start_index``                             ``settle`` (reset) to reach 3, and they are current by then.
+``dfe_aligner``             ``sram_address``, ``sram_write_data``              The SRAMs act only on ``sram_enable``, which is reset.
+``dfe_aligner``             ``tag_first``, ``tag_odd``, ``tag_bank``,          Loaded every cycle. The egress takes them only with
+                            ``out_symbol``, ``out_data``                       ``out_valid``, behind ``tag_valid``, both reset.
+``dfe_egress``              ``buffer``                                         Loaded on ``in_valid`` and read only while ``count``, which is
+                                                                               reset, is not zero.
+``dfe_egress``              ``fft_data``                                       Loaded every cycle and held while no sample waits. Its start
+                                                                               value is on the ``fft_data`` port until the first sample,
+                                                                               where it has no meaning without ``fft_valid``.
+==========================  =================================================  =============================================================
+
+The macro contents (overlap SRAMs and FIFO register files) are read only at
+addresses written since the restart, behind the same valid bits.
+
+One case remains open. The egress output flops have a synchronous reset, and
+core_clk does not run while ``rst_core_n`` is low, so at power-up
+``fft_valid`` and ``fft_symbol`` show their start values until the first
+core_clk edge after the release. An FFT engine that holds ``fft_ready`` high
+and samples that first edge can take one sample of no meaning. The bench's
+engine model samples no edge that follows a clock stop, so no run checks this.

@@ -18,9 +18,14 @@ Clocks
 * The FFT engine must be clocked from ``clk_core_out``. That clock pauses for
   a few nanoseconds at every mode switch, stops while ``rst_core_n`` is low,
   and never gives a pulse shorter than half a pll_a period.
-* The ``fft_`` port delays are referred to ``clk_core_out``. Its offset from
-  the FFT port flops is open until the clock tree is built (Design review,
-  Second review, case 4), so the boundary timing of the FFT port is not final.
+* The ``fft_`` port budgets (Interface notes, Ports) are referred to
+  ``clk_core_out`` at the block pin, in the block's constraints and its
+  sign-off, so the offset of ``clk_core_out`` from the FFT port flops lies
+  inside the timed paths. On the layout of sign-off run 10 that offset is
+  38.9 ps at SS. Timed by the sign-off against ``clk_core_out`` on that
+  layout, the ``fft_ready`` paths into the egress load enables miss setup in
+  mode W at SS by 21.1 ps, so the boundary timing of the FFT port is not met
+  yet.
 * ``test_mode`` puts scan_clk on every tree and releases the reset
   synchronizers. It must be low in functional operation.
 

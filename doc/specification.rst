@@ -655,8 +655,8 @@ core_clk arrival at the FFT port registers (those that drive ``fft_valid``,
 ``fft_symbol`` and ``fft_data`` and those that capture ``fft_ready``,
 ``fft_ta_valid`` and ``fft_ta_data``), in modes w and n at SS and FF (second
 review, case 4). In shift the tester drives that port, so the offset is only
-reported there. In the hand-off timing model the ``fft_`` delays are referred
-to ``clk_core_out``.
+reported there. The ``fft_`` port budgets are referred to ``clk_core_out`` at
+the block pin, in the constraints, the sign-off and the hand-off timing model.
 
 Sign-off uses three modes on the one routed database:
 

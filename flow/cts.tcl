@@ -47,9 +47,10 @@ foreach net $trunk_nets {
 puts "TREE [llength $trunk_nets] trunk nets on the trunk rule"
 
 # FORWARDED CLOCK
-# clk_core_out leaves from the root of the core tree. Buffers go in ahead of its own
-# buffer until the port's edge comes no earlier than the mean edge at the FFT port
-# flops, because the FFT engine times the port against clk_core_out.
+# The FFT engine runs on clk_core_out and times the FFT port against it, so the port's
+# edge is aimed at the mean edge of the FFT port flops. Its buffer is a leaf of the core
+# tree and comes out a leaf stage late, so it is moved up the tree one driver at a time
+# while it is late, and buffers then go in ahead of it while it is early.
 proc core_clock_arrival {pin} {
     with_output_to_variable text [list report_arrival -digits 2 $pin]
     if {![regexp {\(core_clk \^\)\s+r\s+([-0-9.]+):([-0-9.]+)} $text -> early late]} {
@@ -77,6 +78,25 @@ foreach iterm [$out_net getITerms] {
     if {[$iterm getIoType] eq "OUTPUT"} { set clock_out [[$iterm getInst] getName] }
 }
 set out_port [get_pins $clock_out/Y]
+set moves 0
+while {[core_clock_arrival $out_port] > $flop_mean + $clock_out_tolerance && $moves < 4} {
+    set out_input [[$block findInst $clock_out] findITerm A]
+    set leaf_net [$out_input getNet]
+    set driver ""
+    foreach iterm [$leaf_net getITerms] {
+        if {[$iterm getIoType] eq "OUTPUT"} { set driver [$iterm getInst] }
+    }
+    if {$driver eq "" || ![regexp {^BUF} [[$driver getMaster] getName]]} break
+    $out_input disconnect
+    $out_input connect [[$driver findITerm A] getNet]
+    # A leaf buffer left without loads is removed.
+    if {[llength [$leaf_net getITerms]] == 1} {
+        odb::dbInst_destroy $driver
+        odb::dbNet_destroy $leaf_net
+    }
+    incr moves
+    estimate_parasitics -placement
+}
 set delays 0
 while {[core_clock_arrival $out_port] < $flop_mean - $clock_out_tolerance && $delays < 24} {
     insert_buffer -buffer_cell $clock_out_delay_cell -load_pins [get_pins $clock_out/A] \
@@ -84,8 +104,8 @@ while {[core_clock_arrival $out_port] < $flop_mean - $clock_out_tolerance && $de
     incr delays
     estimate_parasitics -placement
 }
-puts [format "TREE clk_core_out %.1f ps after %d delay buffers, FFT port flops %.1f ps mean over %d" \
-    [core_clock_arrival $out_port] $delays $flop_mean [llength $port_flops]]
+puts [format "TREE clk_core_out %.1f ps after %d moves up the tree and %d delay buffers, FFT port flops %.1f ps mean over %d" \
+    [core_clock_arrival $out_port] $moves $delays $flop_mean [llength $port_flops]]
 
 # TREES UNDER THE SCAN CLOCK
 # In shift the scan clock drives all three trees, so the deframer and register-port
@@ -113,6 +133,12 @@ foreach clock {dfr_clk cfg_clk} {
 }
 read_sdc -mode shift constraints/shift.sdc
 set_propagated_clock [all_clocks]
+
+# The scan clock's net from its pin to the scan leg and the two test muxes is no
+# clock net in mode w, so the estimate would give it the signal wire values, about
+# 1.7 times M5's resistance over some 200 um. The router takes it as a clock, so it
+# is marked as one here.
+[[$block findBTerm clk_scan] getNet] setSigType CLOCK
 estimate_parasitics -placement
 set core_mean [mean_arrival $port_flops core_clk]
 foreach {clock root} {dfr_clk u_dfr_clock_mux.u_select cfg_clk u_cfg_clock_mux.u_select} {

@@ -1,5 +1,5 @@
 source [file dirname [info script]]/common.tcl
-read_db $build/route.odb
+read_db $build/eco.odb
 
 # FILLERS
 filler_placement $filler_cells

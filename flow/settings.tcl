@@ -57,11 +57,14 @@ set clock_out_delay_cell BUFx4_ASAP7_75t_SL
 set clock_out_tolerance 10            ;# ps
 set tree_delay_cell BUFx2_ASAP7_75t_R
 set tree_tolerance 15                 ;# ps
-set tree_lead 30                      ;# ps, routed small trees came out this far ahead of the estimate
+set tree_lead 0                       ;# ps, small trees' aim past the core tree's estimate
 
 # REPAIR AFTER THE TREE
 set hold_margin 10                    ;# ps
 set hold_pad_cell BUFx2_ASAP7_75t_R
+
+# TIMING ECO ON THE ROUTED DATABASE
+set eco_guard 10                      ;# ps, late paths of mode w at SS within this get SLVT cells
 
 # FINISHING
 set filler_cells [concat {*}[lmap vt $vt_flavors { list FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt }]]

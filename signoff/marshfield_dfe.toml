@@ -85,6 +85,29 @@ reason = "besides the core reset synchronizer, rst_core_n clears the clock mux l
 # Clocks come from the BUFx8 that ends the modem's clock spine, data from a BUFx4 of the
 # neighbouring block; every output sees a BUFx4 input and about 50 um of wire.
 
+# FORWARDED CLOCK
+# clk_core_out is the core clock at its pin, generated in every mode, and carries the
+# core clock's period and uncertainty. The FFT port is timed against it in w and n.
+
+[[timing.clock]]
+name = ["clk_core_out"]
+modes = ["w"]
+period_ns = 0.709
+uncertainty_ns = [0.008, 0.0213]
+
+[[timing.clock]]
+name = ["clk_core_out"]
+modes = ["n"]
+period_ns = 1.356
+uncertainty_ns = [0.008, 0.0407]
+
+[[timing.clock]]
+name = ["clk_core_out"]
+modes = ["shift"]
+period_ns = 10.0
+uncertainty_ns = [0.008, 0.3]
+optional = true
+
 [[timing.port]]
 name = ["clk_*"]
 driver = "BUFx8_ASAP7_75t_R"
@@ -100,3 +123,61 @@ name = ["*"]
 modes = ["shift"]
 input_ns = [0.0, 2.0]
 output_ns = [0.0, 2.0]
+
+# HAND-OFF VIEWS
+# The small text views are committed, and each must equal the one that make handoff
+# builds from the routed layout.
+
+[[rebuilt]]
+committed = "views/lef/marshfield_dfe.lef"
+built = "build/handoff/lef/marshfield_dfe.lef"
+
+[[rebuilt]]
+committed = "views/lib/marshfield_dfe_*.lib"
+built = "build/handoff/lib/marshfield_dfe_*.lib"
+
+[[rebuilt]]
+committed = "views/sdc/marshfield_dfe_*.sdc"
+built = "build/handoff/sdc/marshfield_dfe_*.sdc"
+
+[[rebuilt]]
+committed = "views/marshfield_dfe_pins.csv"
+built = "build/handoff/marshfield_dfe_pins.csv"
+
+# DESIGN-REVIEW FAULTS
+# Each patch puts a failing case of the design review back into the RTL.
+
+[[fault]]
+patch = "tests/faults/ready_registered.patch"
+fails = "bench:run/test=ready,seed=7"
+
+[[fault]]
+patch = "tests/faults/carry_delay_table.patch"
+fails = "bench:run/test=numerology,seed=5"
+
+[[fault]]
+patch = "tests/faults/select_cleared_by_cfg_reset.patch"
+fails = "bench:run/test=resets_alone,seed=8"
+
+# The bench runs two-state, where an uncleared leg flop starts at 0, so the four-state
+# power-up bench runs on the RTL instead.
+[[fault]]
+patch = "tests/faults/leg_flops_uncleared.patch"
+command = "mkdir -p build/fault_four_state && cat rtl/*.sv > build/fault_four_state/rtl.sv && make four-state-pll-a-low SIM_NETLIST=build/fault_four_state/rtl.sv SIM_OUT=build/fault_four_state"
+says = "FAIL four_state (pll_a held low)"
+
+[[fault]]
+patch = "tests/faults/gap_not_rescaled.patch"
+fails = "bench:run/test=corner_cases,seed=12"
+
+[[fault]]
+patch = "tests/faults/ready_alone_holds.patch"
+fails = "bench:run/test=ready,seed=7"
+
+[[fault]]
+patch = "tests/faults/mode_n_without_spacing.patch"
+fails = "bench:run/test=corner_cases,seed=12"
+
+[[fault]]
+patch = "tests/faults/earliest_lane_start.patch"
+fails = "bench:run/test=timing_advance,seed=6"
