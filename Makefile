@@ -164,12 +164,18 @@ test:
 	$(MAKE) -j $(TEST_JOBS) --output-sync=target $(TEST_PARTS)
 
 # The whole sign-off run on the routed layout and GDS, then the project's own checks:
-# netlist simulations, clock trees, cell figures.
+# netlist simulations, clock trees, cell figures, random start states and power by
+# mode. SIGNOFF_ARGS=--record renews runs/signoff.csv after a change that moves the
+# main figures.
+SIGNOFF_ARGS ?=
+
 signoff: $(LAYOUT_DIR)/final.gds
-	$(SIGNOFF)
+	$(SIGNOFF) $(SIGNOFF_ARGS)
 	$(MAKE) -k netsim
 	$(MAKE) -k -j 6 clock_check
 	$(MAKE) clock_check_summary cell_figures clock_check_cases
+	$(MAKE) start-state
+	$(MAKE) power-modes
 
 # The README's picture is the routed layout, shrunk (ImageMagick).
 readme-picture: $(LAYOUT_DIR)/final.png
@@ -182,3 +188,4 @@ include tools/equiv.mk
 include scripts/checks.mk
 include scripts/power.mk
 include scripts/handoff.mk
+include scripts/start_state.mk

@@ -258,6 +258,29 @@ module marshfield_dfe_tb;
     end
   end
 
+  // FFT PORT AFTER A CORE RESET
+  // fft_valid must be low from the first core_clk edge after rst_core_n rises. The lanes restart for
+  // more than four edges after that, so no sample can be due in the edges checked here.
+
+  int release_edges = 0;
+  bit release_watch = 1'b0;
+
+  always @(posedge rst_core_n) begin
+    release_edges = 0;
+    release_watch = 1'b1;
+  end
+
+  always @(posedge clk_core_out)
+    if (release_watch) begin
+      release_edges++;
+      if (release_edges > 4)
+        release_watch = 1'b0;
+    end
+
+  always @(negedge clk_core_out)
+    if (monitors_on && release_watch && release_edges >= 1 && rst_core_n === 1'b1 && !test_mode && fft_valid !== '0)
+      fail($sformatf("fft_valid %b after core_clk edge %0d from the release of rst_core_n", fft_valid, release_edges));
+
   // REGISTER PORT MONITOR
   // No acknowledge may rise while either side of the port is in reset.
 
