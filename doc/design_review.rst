@@ -58,9 +58,10 @@ runs.
      - high
      - The leg flops and their synchronizers have an asynchronous clear from
        ``rst_core_n``, are not scanned, and are listed with that reason.
-     - powerup, and the four-state netlist run with ``clk_pll_a`` held low
+     - the four-state run with ``clk_pll_a`` held low, on the netlist
        (``make four-state``: core_clk rises on the third pll_b edge after the
-       release).
+       release) and, for the planted fault, on the RTL. The two-state powerup
+       run does not catch it, since its uncleared flops start at 0.
    * - DR5
      - Pin buffer, pll_a leg gate, merge gate and a separate scan mux cost
        180 to 215 ps before the trunk, and the far sinks land at 440 to 515 ps
@@ -71,7 +72,8 @@ runs.
        double-width rule and a budget per stage.
      - trial clock tree on the placed database, then the clock check
        (``make clock_check``) on every routed database, at SS and FF in every
-       mode.
+       mode. Its case ``late_trunk`` puts ten buffers after the merge gate and
+       is refused (559 ps on the run-10 layout).
    * - DR6
      - In mode N, streams on even and odd dfr_clk cycles put lane 1's window
        start two core cycles after lane 0's. A word 7 cycles before lane 1's
@@ -149,7 +151,9 @@ is built.
      - Fixed. Time is carried as timestamps through the decimator and the
        step is held in dfr_clk periods, so there is no delay arithmetic at a
        switch and no rescale at a spacing change.
-     - mode_switch and numerology against an analytic input.
+     - corner_cases, which catches the planted fault. mode_switch and
+       numerology check the timing against an analytic input but do not catch
+       it.
    * - 2
      - Ready alone held all 34 output flops, so after reset an engine that
        waits for valid before raising ready never saw valid.
@@ -163,7 +167,8 @@ is built.
      - Fixed. Spacing is read per sample from the timestamps, W to N waits
        until every lane reads spaced-2 samples, and software moves the
        deframer to 640 Msps only after STATUS shows mode W.
-     - mode_switch, following the Interface notes (Mode switch sequence).
+     - corner_cases, which catches the planted fault; mode_switch follows the
+       Interface notes (Mode switch sequence) but does not catch it.
    * - 4
      - ``clk_core_out`` leaves the tree root while the FFT port flops are
        clocked after trunk, gate and leaves, and no check related the two.
