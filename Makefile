@@ -165,7 +165,7 @@ test:
 
 # The whole sign-off run on the routed layout and GDS, then the project's own checks:
 # netlist simulations, clock trees, cell figures, random start states and power by
-# mode. SIGNOFF_ARGS=--record renews runs/signoff.csv after a change that moves the
+# mode, and the timed mode-switch run at SS and FF (about 25 minutes). SIGNOFF_ARGS=--record renews runs/signoff.csv after a change that moves the
 # main figures.
 SIGNOFF_ARGS ?=
 
@@ -176,6 +176,7 @@ signoff: $(LAYOUT_DIR)/final.gds
 	$(MAKE) clock_check_summary cell_figures clock_check_cases
 	$(MAKE) start-state
 	$(MAKE) power-modes
+	$(MAKE) -k -j 3 mode-switch-timed mode-switch-timed-cases
 
 # The README's picture is the routed layout, shrunk (ImageMagick).
 readme-picture: $(LAYOUT_DIR)/final.png
@@ -184,6 +185,7 @@ readme-picture: $(LAYOUT_DIR)/final.png
 
 # SIMULATION, EQUIVALENCE AND LAYOUT FIGURES
 include tools/sim.mk
+include tools/timed_sim.mk
 include tools/equiv.mk
 include scripts/checks.mk
 include scripts/power.mk
