@@ -190,7 +190,7 @@ def check_model(args):
 
 # TOP WITH THE MODEL
 # The top holds the block as its model under the block's own port constraints. The
-# core clock and clk_core_out are taken back to the clock port that feeds them in the
+# core clock is taken back to the clock port that feeds it in the
 # mode. Case analysis on inner pins, exceptions on inner clocks and cells, and the
 # derates are left out, since the model's arcs already hold them. A port budget with
 # a reference pin gets that pin's arrival in the flat run added to its value.
@@ -237,12 +237,12 @@ def top_constraints(args):
         elif command == 'set_clock_uncertainty':
             side, value, clock = re.search(r'-(setup|hold) (\S+) (\S+)$', text).groups()
             uncertainty[(clock, side)] = value
-            if clock in master:
+            if clock in master and clock != 'clk_core_out':
                 continue
             kept.append(text)
         elif command == 'set_propagated_clock':
             clock = re.search(r'get_clocks \{([^}]*)\}', text).group(1)
-            if clock not in master:
+            if clock not in master or clock == 'clk_core_out':
                 kept.append(text)
         elif command == 'set_case_analysis':
             if '[get_ports' in text:
@@ -253,8 +253,10 @@ def top_constraints(args):
             continue
         elif command in ('set_input_delay', 'set_output_delay'):
             clock = re.search(r'-clock \[get_clocks \{([^}]*)\}\]', text).group(1)
+            # clk_core_out is the model's own output clock, so a budget against it stays
+            # on it; the others go back to the clock port.
             root = clock
-            while root in master:
+            while root in master and root != 'clk_core_out':
                 root = master[root]
             pin = re.search(r'-reference_pin \[get_pins \{([^}]*)\}\] ', text)
             value = float(text.split()[1])
