@@ -51,6 +51,16 @@ reason = "registers are 32-bit words at byte addresses, so the two low address b
 
 # CROSSINGS
 
+# The FFT port is timed against clk_core_out, the core clock at its pin. The crossing
+# search takes that clock back to the PLL ahead of the mux, while the core registers
+# behind the mux form a domain of their own, so these synchronous port paths show as
+# crossings. They are timed by the slack check as paths of one clock.
+[[crossing]]
+scheme = "other"
+modes = ["w", "n"]
+from = ["fft_ready", "fft_ta_valid", "fft_ta_data", "g_lane[*].u_lane.u_egress.fft_valid", "g_lane[*].u_lane.u_egress.fft_symbol", "g_lane[*].u_lane.u_egress.fft_data"]
+reason = "FFT port paths between core_clk registers and ports timed against clk_core_out, which is core_clk at the block pin; synchronous, timed by the slack check"
+
 [[crossing]]
 scheme = "synchroniser"
 from = ["g_lane[*].u_lane.u_fifo.write_gray", "g_lane[*].u_lane.u_fifo.read_gray", "g_lane[*].u_lane.u_fifo.drop_gray", "u_cfg_port.transfer_request", "u_registers.acknowledge", "u_sequencer.select_a", "u_clock_mux.g_leg[*].u_status.u_status"]
