@@ -165,7 +165,7 @@ test:
 
 # The whole sign-off run on the routed layout and GDS, then the project's own checks:
 # netlist simulations, clock trees, cell figures, random start states and power by
-# mode, and the timed mode-switch run at SS and FF (about 25 minutes).
+# mode, and the timed mode-switch run at SS and FF (about 30 minutes side by side).
 # SIGNOFF_ARGS=--record renews runs/signoff.csv after a change that moves the main
 # figures.
 SIGNOFF_ARGS ?=

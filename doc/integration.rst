@@ -5,7 +5,9 @@ Marshfield-DFE is one flat hard block, ``marshfield_dfe``, placed between the
 RF deframer and the FFT engine of the modem top. The deframer port is on the
 west edge, the FFT port and ``clk_core_out`` on the east edge, and the
 register port, clocks, resets and scan on the south edge. Ports, registers and
-the software sequences are in the Interface notes.
+the software sequences are in the Interface notes. Every figure below is from
+run 13, the release run on the layout that ``make flow`` builds at the release
+commit, unless it says otherwise.
 
 Clocks
 ------
@@ -18,59 +20,188 @@ Clocks
 * The FFT engine must be clocked from ``clk_core_out``. That clock pauses for
   a few nanoseconds at every mode switch, stops while ``rst_core_n`` is low,
   and never gives a pulse shorter than half a pll_a period.
-* The ``fft_`` port budgets (Interface notes, Ports) are referred to
-  ``clk_core_out`` at the block pin, in the block's constraints and its
-  sign-off, so the offset of ``clk_core_out`` from the FFT port flops lies
-  inside the timed paths. On the layout of sign-off run 10 that offset is
-  38.9 ps at SS. Timed by the sign-off against ``clk_core_out`` on that
-  layout, the ``fft_ready`` paths into the egress load enables miss setup in
-  mode W at SS by 21.1 ps, so the boundary timing of the FFT port is not met
-  yet.
 * ``test_mode`` puts scan_clk on every tree and releases the reset
-  synchronizers. It must be low in functional operation.
+  synchronizers. It must be low in functional operation, and ``clk_scan`` is
+  tied low.
+
+The insertion delay of each clock pin, from the pin to the latest register or
+macro clock pin of its tree, clock mux included, is given for balancing at the
+top. Skew is the spread of the arrivals within one clock.
+
+============== ======= ============= ============= ============= =============
+Clock pin      Mode    Tree          Insertion SS  Insertion FF  Skew SS
+============== ======= ============= ============= ============= =============
+``clk_pll_a``  w       core          319.0 ps      199.6 ps      24.8 ps
+``clk_pll_b``  n       core          319.9 ps      200.0 ps      24.8 ps
+``clk_dfr``    w, n    deframer      366.0 ps      209.2 ps      19.1 ps
+``clk_cfg``    w, n    register port 359.0 ps      194.9 ps      10.4 ps
+``clk_scan``   shift   all three     375.7 ps      226.1 ps      34.6 ps
+============== ======= ============= ============= ============= =============
+
+The core tree's figures count from the PLL pin through the clock mux. In shift
+the three trees run on ``clk_scan``, and the skew given is that of all three
+together. The Liberty models give the insertion of each clock pin at TT as
+well.
+
+``clk_core_out`` is a sink of the core tree with its own port buffer. The tree
+stage aims its edge at the mean edge of the FFT port flops, and it lies 4.1 ps
+after that mean at SS and 3.2 ps before it at FF.
+
+FFT port timing
+---------------
+
+The ``fft_`` inputs and outputs are timed against ``clk_core_out`` at the
+block pin, in modes w and n, at SS and FF, setup and hold, with the budgets
+below as input and output delays. The offset of ``clk_core_out`` from the FFT
+port flops therefore lies inside the timed paths, and the modem top times the
+FFT engine's side against the same clock. ``clk_core_out`` carries the core
+clock's uncertainty (21.3 ps setup in w, 40.7 ps in n, 8 ps hold). In shift
+the tester drives the port, and it is timed against the core clock's mean
+arrival there.
+
+The worst FFT port paths of run 13 and the other named risks are in its run
+record (``runs/013-release.rst``). ``fft_ready`` into the egress hold enables
+is the tightest path of the block in mode w at SS.
+
+Port budgets
+------------
+
+============== ============================== ============ ==========================
+Interface      Ports                          Clock        Delay outside the block
+============== ============================== ============ ==========================
+Deframer       ``dfr_valid``, ``dfr_data``    dfr_clk      703 ps in and out (45%)
+FFT            ``fft_*``                      core_clk     461 ps in mode w, 882 ps in
+                                                           mode n (65%), minimum 0
+Register port  ``cfg_*``                      cfg_clk      2.5 ns in and out
+Scan (shift)   ``scan_in``, ``scan_out``      scan_clk     2 ns in and out
+============== ============================== ============ ==========================
+
+The deframer, register-port and scan delays are referred to the mean clock
+arrival at that port's registers. The FFT delays are referred to
+``clk_core_out`` in modes w and n.
 
 Resets
 ------
 
 The three resets are asynchronous and active low, and may be asserted and
-released in any order. Each must stay low for its minimum length
-(Specification, Resets) with every clock that must see it running, so at
-power-up the modem top holds them low until ``clk_pll_b``, ``clk_dfr`` and
-``clk_cfg`` have run for that long. After
-``rst_core_n`` the core clock restarts on pll_b within three pll_b cycles.
-A reset of ``rst_dfr_n`` alone restarts the timestamps, and software must then
-restart the lanes. A reset of ``rst_cfg_n`` alone leaves the core running.
+released in any order. Each must stay low for its minimum length with every
+clock that must see it running (Specification, Resets):
+
+=============== ==========  =======================================
+Reset           Minimum     Clocks that must run while it is low
+=============== ==========  =======================================
+``rst_core_n``  20 ns       ``clk_pll_b``, ``clk_dfr``, ``clk_cfg``
+``rst_dfr_n``   10 ns       ``clk_dfr``, and the core clock
+``rst_cfg_n``   20 ns       ``clk_cfg``
+=============== ==========  =======================================
+
+At power-up the modem top starts ``clk_pll_b``, ``clk_dfr`` and ``clk_cfg``,
+holds the three resets low for at least 20 ns of running clocks, and then
+releases them in any order. ``clk_pll_a`` may start later. After
+``rst_core_n`` the core clock restarts on pll_b within three pll_b cycles. A
+reset of ``rst_dfr_n`` alone restarts the timestamps, and the lanes restart
+with it. A reset of ``rst_cfg_n`` alone leaves the core running.
 
 Mode switches
 -------------
 
-Software follows the Interface notes (Mode switch sequence). In short, the
-deframer goes to 640 Msps only after STATUS shows mode W, and PLL A stops only
-after STATUS shows mode N with no request pending. A numerology that needs mode
-W (entry 2 of the reset table) is left before switching to N.
+Software follows the Interface notes (Mode switch sequence):
+
+* W to N: leave a numerology that needs mode W, write CONTROL with mode 0,
+  move the deframer to 320 Msps, and wait until STATUS shows mode N with no
+  request pending before PLL A is stopped.
+* N to W: start PLL A and wait until it is stable, write CONTROL with mode 1,
+  wait until STATUS shows mode W, then move the deframer to 640 Msps.
+
+A switch waits for a reader slot edge, up to one slot (about 1 ms on entry 3
+of the reset table).
 
 Power and supply
 ----------------
 
-The supply pins are on M9. The block holds its static IR drop within 3 % per
-rail at SS. The modem top adds its own grid drop on top of that, so the top's
+The supply pins are ``VDD`` and ``VSS`` on M9 (20 and 21 stripes). The specification holds the block's static IR drop within 3% per
+rail at SS, with every M9 pin shape taken as an ideal source. The block drops
+1.62% on VDD and 1.55% on VSS (run 13). The modem top adds its own grid drop on top of that, so the top's
 budget must leave room for both.
+
+Power per mode, from ``make power-modes`` on the release layout with the
+sign-off's extraction. Workload is the testbench's workload run on the routed
+netlist over its full-traffic window (mode w), and mode N takes the same
+toggles per core cycle at its own periods, since no mode N workload run exists.
+Idle has every lane's clock gates closed and no data toggling, with the clocks
+running (PLL A stopped in mode N). The macros' own Liberty power is in the
+timer's figure, and the specification's 3 mW per SRAM and 2 mW per register
+file (56 mW) is added on top, idle included. The activity comes from a
+zero-delay run, so glitch power is left out, and the macro figures are
+estimates.
+
+====== ========= ========= ========= ========= ==========
+Mode   Activity  SS (mW)   TT (mW)   Clock SS  Leakage SS
+====== ========= ========= ========= ========= ==========
+w      workload  216.9     231.5     14.4      3.8
+w      idle      69.4      69.0      1.5       3.7
+n      workload  145.5     152.6     7.7       3.8
+n      idle      68.3      67.6      0.9       3.7
+====== ========= ========= ========= ========= ==========
+
+The sign-off's own power check gives 199.1 mW at SS for mode w, averaged over
+the whole workload run, reset and set-up included.
+
+Scan
+----
+
+Full scan runs in eight chains stitched by location over the whole die, with
+2,410 to 2,412 flops each and 11 lockup latches (``scan_lockup_*``, DLLx1) where
+a chain passes from one clock tree to another. ``scan_in[7:0]`` and
+``scan_out[7:0]`` are on the south edge, and each ``scan_out`` is gated by
+``test_mode``, so it is low in functional operation. Shift runs at 100 MHz on
+``clk_scan`` with ``test_mode`` and ``scan_en`` high. ``test_mode`` puts
+``clk_scan`` on all three trees through the third leg of the clock mux and the
+two test clock muxes, and releases the reset synchronizers. The chain order is
+in ``build/layout/scan_chains.txt`` after ``make flow``. The reset
+synchronizers and the clock-mux legs are not scanned (Specification, Test).
+``make scan-shift`` shifts a pattern through every chain of the routed
+netlist.
 
 Hand-off views
 --------------
 
-The hand-off is built by make from the routed database:
+``make handoff`` builds every view into ``build/handoff/`` from the routed
+database and the sign-off's extraction, at eight threads. The small text views
+are also committed under ``views/``, and the sign-off's rebuilt check holds the
+committed ones to those just built.
 
-=================== ===================================================
-View                Content
-=================== ===================================================
-GDS                 merged layout
-LEF                 abstract with pins, obstructions and supply pins
-Liberty             timing model, ``fft_`` delays against ``clk_core_out``
-Netlist             routed, scan stitched
-SPEF                extracted parasitics of the routed block
-SDC                 one per mode: ``w``, ``n`` and ``shift``
-Pin order           pins by edge and position
-=================== ===================================================
+=================== ============================================ ========================================================
+View                Made by                                      Checked against
+=================== ============================================ ========================================================
+Database, DEF, GDS  ``make flow``, GDS merged in KLayout          the sign-off's DRC, LVS and GDS checks
+Netlist             final stage, scan stitched; a copy without   equivalence to the RTL (``make equivalence``)
+                    taps and fillers for simulation
+SPEF (SS, TT, FF)   the sign-off's extraction, copied            the sign-off's slack check, which times with it
+SDC (w, n, shift)   ``scripts/handoff_sdc.tcl``, stand-alone     the project's constraints, same statements and worst
+                                                                 slacks per corner (``make handoff-checks``)
+LEF abstract        ``scripts/handoff_lef.tcl``                  the routed DEF's pins and die (``make handoff-checks``)
+Liberty (3 x 3)     ``scripts/handoff_model.tcl``, one session   flat timing of every port path, within max(3 ps, 1% of
+                    per mode and corner                          the period) (``make handoff-checks``)
+Pin order           ``scripts/handoff_views.py``, from the DEF   the LEF check
+=================== ============================================ ========================================================
 
-None of these exists yet. They are built once the layout is routed.
+``make handoff-cases`` shows that each check refuses a bad view: an exception
+dropped from an SDC, an arc moved in a model and a pin moved in the LEF. In
+modes w and n the model check misses on the ``fft_`` ports, whose slacks in the
+model lie up to 18 ps from flat timing where ``clk_core_out`` is the
+reference, and the cause is not found. The models are therefore exact to the
+check's tolerance on every other port and are not yet to be trusted for the
+FFT port, which the top should time against the flat netlist and SPEF.
+
+What the views leave out
+------------------------
+
+* The two macros (``fakeram_256x64``, ``fakeregfile_64x64``) have a typical
+  view only. Sign-off derates them by 10%, and every figure on a path through
+  them is an estimate.
+* The sign-off's DRC deck runs on 85 of 425 windows of the die, drawn at
+  random, and the macros are black boxes taken as their LEF pins in DRC and
+  LVS. Markers in 16 rules that stock blocks break too are not judged.
+* The timing models hold the block at three corners (SS, TT, FF) and one
+  extraction. They do not model crosstalk.

@@ -25,13 +25,13 @@ Port             Dir Width Clock        Edge  Use
 ``dfr_valid``    in  4     dfr_clk      west  bit s offers a sample of stream s
 ``dfr_data``     in  192   dfr_clk      west  stream s at [48s+47:48s], I [48s+47:48s+24],
                                               Q [48s+23:48s], 24-bit two's complement
-``fft_valid``    out 4     core_clk     east  bit s: a sample of stream s is shown
-``fft_symbol``   out 4     core_clk     east  high with the first sample of every window
-``fft_data``     out 128   core_clk     east  stream s at [32s+31:32s], I upper 16, Q lower 16
-``fft_ready``    in  4     core_clk     east  bit s: the engine takes stream s
-``fft_ta_valid`` in  1     core_clk     east  timing-advance strobe
-``fft_ta_data``  in  16    core_clk     east  window offset in output samples, unsigned
-``clk_core_out`` out 1                  east  core_clk from the root of the core tree
+``fft_valid``    out 4     clk_core_out east  bit s: a sample of stream s is shown
+``fft_symbol``   out 4     clk_core_out east  high with the first sample of every window
+``fft_data``     out 128   clk_core_out east  stream s at [32s+31:32s], I upper 16, Q lower 16
+``fft_ready``    in  4     clk_core_out east  bit s: the engine takes stream s
+``fft_ta_valid`` in  1     clk_core_out east  timing-advance strobe
+``fft_ta_data``  in  16    clk_core_out east  window offset in output samples, unsigned
+``clk_core_out`` out 1                  east  core_clk, from a buffer on the core tree
 ``cfg_req``      in  1     cfg_clk      south request, level
 ``cfg_write``    in  1     cfg_clk      south 1 write, 0 read
 ``cfg_addr``     in  16    cfg_clk      south byte address, bits 1:0 ignored
