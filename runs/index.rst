@@ -22,6 +22,9 @@ Run  What                          Stage        WNS (ps)  TNS    Hold      Overf
 8    first whole sign-off          sign-off     +10.6     0      +9.6 ps   0         0      19 checks pass, 7 fail
 9    trees under scan_clk          routed       +0.8      0      +2.4 ps   0         0      shift trees 169 to 38.5 ps
 10   sign-off on frozen layout     sign-off     +6.7      0      +6.9 ps   0         0      SIGNOFF PASS, 64.2%
+11   decimation switch on entry 0  RTL bench    n/a       n/a    n/a       n/a       n/a    1.37 -> 0.00063 samples
+12   random start states           simulation   n/a       n/a    n/a       n/a       n/a    9 of 40 -> 0 of 40 fail
+13   release 1.0                   sign-off     +2.8      0      +9.5 ps   0         0      SIGNOFF PASS, 69.5%
 ===  ============================  ===========  ========  =====  ========  ========  =====  ==========================
 
 Records of the runs that decided something:
@@ -35,6 +38,9 @@ Records of the runs that decided something:
 * ``008-first-whole-signoff.rst``
 * ``009-shift-trees.rst``
 * ``010-frozen-signoff.rst``
+* ``011-decimation-switch.rst``
+* ``012-start-state.rst``
+* ``013-release.rst``
 
 ``signoff.csv`` holds the main figures of the last recorded sign-off run
 (``signoff run --record``), which the sign-off command compares later runs with.
