@@ -80,7 +80,7 @@ layout-figures:
 
 # ROUTING CHECK CASE
 # The final stage's routing check must stop on a router DRC report with one violation.
-routing-clean-case:
+routing-clean-case: | build
 	@echo 'set drc_report tests/cases/routing/short.rpt; set wiring_faults 0; source scripts/routing_clean.tcl' \
 	    > build/routing_clean_case.tcl
 	@if tclsh build/routing_clean_case.tcl > build/routing_clean_case.log 2>&1; then \
