@@ -187,12 +187,30 @@ Pin order           ``scripts/handoff_views.py``, from the DEF   the LEF check
 =================== ============================================ ========================================================
 
 ``make handoff-cases`` shows that each check refuses a bad view: an exception
-dropped from an SDC, an arc moved in a model and a pin moved in the LEF. In
-modes w and n the model check misses on the ``fft_`` ports, whose slacks in the
-model lie up to 18 ps from flat timing where ``clk_core_out`` is the
-reference, and the cause is not found. The models are therefore exact to the
-check's tolerance on every other port and are not yet to be trusted for the
-FFT port, which the top should time against the flat netlist and SPEF.
+dropped from an SDC, an arc moved in a model and a pin moved in the LEF.
+
+The timer's model writer needs two corrections, which
+``scripts/handoff_views.py`` makes. It writes the delay arcs (every clock to
+output arc and the clock arc to ``clk_core_out``) without the constraints' 5%
+derates, while the setup and hold arcs carry them. A model written with the
+derates and one written without them have equal delay arcs, so the script
+scales the delays by the derates. Second, a Liberty cell cannot remove the
+pessimism of a clock path that a port's launch and capture share, which flat
+timing removes. The ``fft_`` ports are timed against ``clk_core_out``, which
+leaves the core tree close to the port registers, so the shared part is long
+and the credit reaches 32 ps at SS (``fft_ta_data`` in mode n). The model
+session times every port with and without that credit, and the script moves
+the arcs of each port timed against ``clk_core_out`` by its own credit. The
+``fft_`` arcs therefore hold only for a top that times the FFT port against
+``clk_core_out``, as this note asks, and are optimistic by up to 32 ps against
+any other reference.
+
+With both corrections every port slack of the models lies within the check's
+tolerance of flat timing, in every mode and corner (``make handoff-checks`` on
+the run 13 layout). The largest gap is 47 ps on ``cfg_rdata`` setup in mode n
+at SS, against 50 ps. The register-port budgets are held to a register's clock
+pin in the block, which the top sees as a fixed arrival without the shared
+part's credit, so the model is pessimistic there.
 
 What the views leave out
 ------------------------

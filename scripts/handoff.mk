@@ -65,7 +65,8 @@ $(HANDOFF_DIR)/sdc/marshfield_dfe_%.sdc: scripts/handoff_sdc.py $(HANDOFF_WORK)/
 # TIMING MODELS
 # One session for each mode and corner, since with several corners loaded the fast
 # view takes the slow delays. The views' constraints have no driving cells, which
-# would otherwise add the driver into every arc.
+# would otherwise add the driver into every arc. The session also writes each port's
+# slacks with and without common path pessimism removal, for the port credits.
 $(HANDOFF_WORK)/model_%.lib: scripts/handoff_model.tcl $(HANDOFF_SCRIPTS) $(HANDOFF_DATABASE) \
     $(HANDOFF_MODES:%=$(HANDOFF_DIR)/sdc/marshfield_dfe_%.sdc)
 	@mkdir -p $(@D)
@@ -79,6 +80,7 @@ $(HANDOFF_WORK)/model_%.lib: scripts/handoff_model.tcl $(HANDOFF_SCRIPTS) $(HAND
 $(HANDOFF_DIR)/lib/marshfield_dfe_%.lib: scripts/handoff_views.py $(HANDOFF_WORK)/model_%.lib
 	@mkdir -p $(@D)
 	python3 scripts/handoff_views.py liberty --raw $(HANDOFF_WORK)/model_$*.lib --ideal $(HANDOFF_WORK)/model_$*.ideal.lib \
+	    --credit $(HANDOFF_WORK)/model_$*.credit.tsv \
 	    --figures $(HANDOFF_WORK)/model_$*.figures \
 	    --sdc $(HANDOFF_WORK)/views_$(call mode_of,$*).sdc --mode $(call mode_of,$*) --corner $(call corner_of,$*) --out $@
 

@@ -7,6 +7,23 @@ read_constraints $::env(HANDOFF_SDC) 1
 # TIMING MODEL
 write_timing_model -library_name marshfield_dfe_${mode}_$corner -cell_name marshfield_dfe $out.lib
 
+# COMMON PATH CREDIT
+# A Liberty model cannot remove the pessimism of the clock path that a port's launch and
+# capture share, so a port timed against clk_core_out would lose that credit at the top.
+# Each port's slacks with and without the credit go to the post-processing script.
+set ports [get_ports *]
+set with_credit {}
+foreach port $ports {
+    lappend with_credit [list [get_property $port slack_max] [get_property $port slack_min]]
+}
+set sta_crpr_enabled 0
+set credits [open $out.credit.tsv w]
+foreach port $ports slacks $with_credit {
+    puts $credits [join [list [get_full_name $port] {*}$slacks [get_property $port slack_max] [get_property $port slack_min]] \t]
+}
+close $credits
+set sta_crpr_enabled 1
+
 # The resets are bounded from the port with the clock latency ignored, which the model
 # cannot say, and their arcs would count the capture tree. A second model with ideal
 # clocks gives those pins arcs without it, and the post-processing script takes them.

@@ -39,32 +39,82 @@ def timing_groups(lines, start, end):
     return found
 
 
-def scale_clock_arcs(lines, start, end, early, late):
-    """Scales the cell_rise and cell_fall tables of the combinational arcs in a pin."""
-    scaled = []
+def edit_arcs(lines, start, end, choose):
+    """Rewrites the tables of a pin's timing groups. choose(text) gives, for the text of a
+    group, None or the table names and the function of a value; returns what it gave."""
+    edited = []
     index = start
     while index < end:
         if re.match(r'\s*timing\s*\(\s*\)\s*\{', lines[index]):
             close = group_end(lines, index)
-            text = ''.join(lines[index:close])
-            if re.search(r'timing_type\s*:\s*combinational', text):
-                factor = early if 'sdf_cond' in text else late
+            chosen = choose(''.join(lines[index:close]))
+            if chosen:
+                names, change = chosen
                 table = None
                 for row in range(index, close):
-                    opened = re.match(r'\s*(cell_rise|cell_fall)\s*\(', lines[row])
-                    if opened:
+                    opened = re.match(r'\s*(\w+)\s*\(', lines[row])
+                    if opened and opened.group(1) in names:
                         table = opened.group(1)
                     elif table and re.match(r'\s*\}', lines[row]):
                         table = None
                     elif table and not re.match(r'\s*index_', lines[row]):
                         lines[row] = re.sub(r'-?\d+(?:\.\d+)?(?:[eE][-+]?\d+)?',
-                                            lambda m: f'{float(m.group(0)) * factor:.6g}', lines[row])
-                scaled.append('early' if factor == early else 'late')
+                                            lambda m: f'{change(float(m.group(0))):.6g}', lines[row])
+                edited.append(chosen)
             index = close
         index += 1
-    if sorted(scaled) != ['early', 'late']:
-        fail(f'clock arc groups to clk_core_out are {scaled}, not one early and one late')
-    return scaled
+    return edited
+
+
+def timing_type(text):
+    kind = re.search(r'timing_type\s*:\s*(\w+)', text)
+    return kind.group(1) if kind else 'combinational'
+
+
+def scale_delay_arcs(lines, start, end, early, late, kinds):
+    """Scales the delay tables of a pin's arcs of the given types; early or late by group."""
+    delays = ('cell_rise', 'cell_fall')
+    chosen = edit_arcs(lines, start, end, lambda text: None if timing_type(text) not in kinds else
+                       (delays, (lambda value: value * early)) if 'sdf_cond' in text else
+                       (delays, (lambda value: value * late)))
+    return ['early' if change(1.0) == early else 'late' for _, change in chosen]
+
+
+def credit_port(lines, start, end, direction, setup, hold):
+    """Gives a port's arcs the common path credit of the flat timing, in ps."""
+    checks = ('rise_constraint', 'fall_constraint')
+    delays = ('cell_rise', 'cell_fall')
+    if direction == 'input':
+        choose = {'setup_rising': (checks, lambda value: value - setup),
+                  'hold_rising': (checks, lambda value: value - hold)}
+        return edit_arcs(lines, start, end, lambda text: choose.get(timing_type(text)))
+    return edit_arcs(lines, start, end, lambda text: None if timing_type(text) != 'rising_edge' else
+                     (delays, (lambda value: value + hold)) if 'sdf_cond' in text else
+                     (delays, (lambda value: value - setup)))
+
+
+def common_path_credits(path, sdc, mode):
+    """{port: (setup, hold)} of the ports timed against clk_core_out, from the model session."""
+    referred = set(re.findall(r'^set_(?:input|output)_delay .*-clock \[get_clocks \{clk_core_out\}\].*'
+                              r'\[get_ports \{([^}]+)\}\]$', open(sdc).read(), re.M))
+    if not referred and mode != 'shift':
+        fail(f'no port timed against clk_core_out in {sdc}')
+    credits = {}
+    for line in open(path):
+        fields = line.rstrip('\n').split('\t')
+        if len(fields) != 5:
+            fail(f'unparsed line in {path}: {line.strip()}')
+        if fields[0] not in referred:
+            continue
+        try:
+            on_max, on_min, off_max, off_min = map(float, fields[1:])
+        except ValueError:
+            fail(f'port {fields[0]} timed against clk_core_out has no slack in {path}: {line.strip()}')
+        credits[fields[0]] = (on_max - off_max, on_min - off_min)
+    missing = referred - set(credits)
+    if missing:
+        fail(f'no common path credit for {sorted(missing)[:5]} in {path}')
+    return credits
 
 
 def latency_free_ports(sdc):
@@ -153,19 +203,47 @@ def liberty(args):
     if (source, 'combinational') not in arcs:
         fail(f'no clock arc {source} -> clk_core_out in mode {args.mode}: {arcs}')
 
-    # The model writes the clock arc to clk_core_out without the derates that its other
-    # arcs carry, so the forwarded clock would reach the top 5% early at the late edge
-    # and late at the early one. Its delays are scaled by the constraints' own derates,
-    # the early times being those in the groups with an sdf_cond.
+    # The model writes its delay arcs, the clock arc to clk_core_out and every clock to
+    # output arc, without the derates that its check arcs carry, so an output would reach
+    # the top 5% early at the late edge and late at the early one. The delays are scaled
+    # by the constraints' own derates, the early times being those in the groups with an
+    # sdf_cond.
     derates = dict(re.findall(r'^set_timing_derate -(early|late) (\S+)$', open(args.sdc).read(), re.M))
     if set(derates) != {'early', 'late'}:
         fail(f'no early and late derate in {args.sdc}')
-    scaled = scale_clock_arcs(lines, *pins['clk_core_out'], float(derates['early']), float(derates['late']))
+    early, late = float(derates['early']), float(derates['late'])
+    scaled = scale_delay_arcs(lines, *pins['clk_core_out'], early, late, {'combinational'})
+    if sorted(scaled) != ['early', 'late']:
+        fail(f'clock arc groups to clk_core_out are {scaled}, not one early and one late')
+    outputs = 0
+    for pin, (start, end) in pins.items():
+        if pin == 'clk_core_out' or not re.search(r'direction\s*:\s*output', ''.join(lines[start:end])):
+            continue
+        groups = scale_delay_arcs(lines, start, end, early, late, {'rising_edge', 'falling_edge'})
+        if groups.count('early') != groups.count('late'):
+            fail(f'output {pin} has {groups.count("early")} early and {groups.count("late")} late arc groups')
+        outputs += bool(groups)
+    if not outputs:
+        fail('no clock to output arc in the model')
+
+    # The ports timed against clk_core_out share the block's tree with it up to the branch
+    # of clk_core_out. Their arcs take the credit that flat timing gives for the shared
+    # part, so the model holds for a top that times them against clk_core_out, as the
+    # integration notes ask, and only for that.
+    credits = common_path_credits(args.credit, args.sdc, args.mode)
+    for port, (setup, hold) in sorted(credits.items()):
+        start, end = pins[port]
+        direction = re.search(r'direction\s*:\s*(\w+)', ''.join(lines[start:end])).group(1)
+        if not credit_port(lines, start, end, direction, setup, hold):
+            fail(f'port {port} has no arcs for its common path credit')
+    largest = max((max(pair) for pair in credits.values()), default=0.0)
     trees = sorted(pin for pin, (start, end) in pins.items()
                    if any(kind == 'max_clock_tree_path' for _, kind in timing_groups(lines, start, end)))
     if source not in trees:
         fail(f'no insertion delay on {source}')
     print(f'LIBERTY {args.mode} {args.corner} clock arc delays to clk_core_out scaled: {scaled}, '
+          f'clock to output delays scaled on {outputs} outputs, '
+          f'common path credit on {len(credits)} ports up to {largest:.2f} ps, '
           f'arcs with ideal clocks on {free}')
     print(f'LIBERTY {args.mode} {args.corner} area {area:.3f} um2 leakage {leakage_w * 1e6:.1f} uW '
           f'clock arcs {sorted(set(r for r, k in arcs if k == "combinational"))} -> clk_core_out, insertion on {trees}')
@@ -173,8 +251,11 @@ def liberty(args):
     header = (f'/* Generated by make handoff (scripts/handoff_model.tcl, scripts/handoff_views.py) from the\n'
               f'   routed layout in mode {args.mode} at {args.corner}. The area is the outline and the leakage\n'
               f'   the whole block at this corner, both set by the script. The arcs of {", ".join(free)}\n'
-              f'   are taken from a model with ideal clocks. Where an arc comes twice,\n'
-              f'   the group with an sdf_cond holds its early times. Do not edit. */\n')
+              f'   are taken from a model with ideal clocks. The script applies the constraints\'\n'
+              f'   derates to the delay arcs, which the timer writes without them, and gives the\n'
+              f'   ports timed against clk_core_out the common path credit of the flat timing, so\n'
+              f'   that they hold only against clk_core_out. Where an arc comes\n'
+              f'   twice, the group with an sdf_cond holds its early times. Do not edit. */\n')
     with open(args.out, 'w') as handle:
         handle.write(header + ''.join(lines))
 
@@ -300,6 +381,7 @@ def main():
     one.add_argument('--raw', required=True)
     one.add_argument('--figures', required=True)
     one.add_argument('--ideal', required=True, help='the model written with ideal clocks')
+    one.add_argument('--credit', required=True, help='port slacks with and without the common path credit')
     one.add_argument('--sdc', required=True, help='the constraints that the model was written from')
     one.add_argument('--mode', required=True, choices=sorted(CORE_SOURCE))
     one.add_argument('--corner', required=True)
