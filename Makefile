@@ -163,7 +163,8 @@ TEST_PARTS = mutants early layout-checks routed equivalence equivalence-cases
 test:
 	$(MAKE) -j $(TEST_JOBS) --output-sync=target $(TEST_PARTS)
 
-# The whole sign-off run on the routed layout and GDS, then the project's own checks:
+# The hand-off views first, since the whole sign-off run holds the committed ones to
+# them, then that run on the routed layout and GDS, then the project's own checks:
 # netlist simulations, clock trees, cell figures, random start states and power by
 # mode, and the timed mode-switch run at SS and FF (about 30 minutes side by side).
 # SIGNOFF_ARGS=--record renews runs/signoff.csv after a change that moves the main
@@ -171,6 +172,7 @@ test:
 SIGNOFF_ARGS ?=
 
 signoff: $(LAYOUT_DIR)/final.gds
+	$(MAKE) handoff
 	$(SIGNOFF) $(SIGNOFF_ARGS)
 	$(MAKE) -k netsim
 	$(MAKE) -k -j 6 clock_check

@@ -1,9 +1,10 @@
 # HAND-OFF VIEWS
-# The views for the modem top are built from the routed database and the sign-off
+# The views for the modem top are built from the routed database and the sign-off's
 # extraction. Both folders can be pointed elsewhere, e.g. at a kept copy of a run.
 THREADS ?= 8
 HANDOFF_LAYOUT ?= build/layout
-HANDOFF_PARASITICS ?= build/signoff/marshfield_dfe/parasitics
+HANDOFF_EXTRACTION ?= build/handoff/extraction
+HANDOFF_PARASITICS ?= $(HANDOFF_EXTRACTION)/parasitics
 HANDOFF_DIR ?= build/handoff
 HANDOFF_THREADS ?= $(THREADS)
 HANDOFF_MODES := w n shift
@@ -32,7 +33,15 @@ handoff: $(HANDOFF_VIEWS)
 
 # LAYOUT AND PARASITICS
 # The database, DEF and GDS are the ones that sign-off reads, and the SPEF is the
-# sign-off's own extraction, copied as it is.
+# sign-off's own extraction, copied as it is. The extraction runs alone, about 15
+# minutes, so that make signoff can build the views before the whole run compares
+# them with the committed ones. It gives the whole run's SPEF but for the date line.
+$(HANDOFF_EXTRACTION)/report.json: $(HANDOFF_LAYOUT)/final.def $(HANDOFF_LAYOUT)/final.v
+	signoff run signoff/marshfield_dfe.toml --only parasitics --out $(HANDOFF_EXTRACTION)
+
+$(HANDOFF_EXTRACTION)/parasitics/%.spef: $(HANDOFF_EXTRACTION)/report.json
+	@test -f $@ || (echo "FAIL the extraction left no $@"; exit 1)
+
 $(HANDOFF_DIR)/marshfield_dfe.%: $(HANDOFF_LAYOUT)/final.%
 	@mkdir -p $(@D)
 	cp $< $@
@@ -47,7 +56,9 @@ $(HANDOFF_DIR)/marshfield_dfe_sim.v: scripts/handoff_views.py $(HANDOFF_LAYOUT)/
 # CONSTRAINTS
 # Each mode's constraints are expanded by the timer at each corner, and one file is
 # composed from the three with a reference pin for every clock that suits all corners.
-$(HANDOFF_WORK)/expanded_%.sdc: scripts/handoff_sdc.tcl $(HANDOFF_SCRIPTS) $(HANDOFF_DATABASE) $(wildcard constraints/*.sdc)
+HANDOFF_SPEF := $(HANDOFF_CORNERS:%=$(HANDOFF_PARASITICS)/%.spef)
+
+$(HANDOFF_WORK)/expanded_%.sdc: scripts/handoff_sdc.tcl $(HANDOFF_SCRIPTS) $(HANDOFF_DATABASE) $(HANDOFF_SPEF) $(wildcard constraints/*.sdc)
 	@mkdir -p $(@D)
 	@start=$$(date +%s); \
 	HANDOFF_MODE=$(call mode_of,$*) HANDOFF_CORNER=$(call corner_of,$*) HANDOFF_SPEF=$(call spef_of,$*) \
@@ -67,7 +78,7 @@ $(HANDOFF_DIR)/sdc/marshfield_dfe_%.sdc: scripts/handoff_sdc.py $(HANDOFF_WORK)/
 # view takes the slow delays. The views' constraints have no driving cells, which
 # would otherwise add the driver into every arc. The session also writes each port's
 # slacks with and without common path pessimism removal, for the port credits.
-$(HANDOFF_WORK)/model_%.lib: scripts/handoff_model.tcl $(HANDOFF_SCRIPTS) $(HANDOFF_DATABASE) \
+$(HANDOFF_WORK)/model_%.lib: scripts/handoff_model.tcl $(HANDOFF_SCRIPTS) $(HANDOFF_DATABASE) $(HANDOFF_SPEF) \
     $(HANDOFF_MODES:%=$(HANDOFF_DIR)/sdc/marshfield_dfe_%.sdc)
 	@mkdir -p $(@D)
 	@start=$$(date +%s); \
