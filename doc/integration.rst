@@ -18,8 +18,11 @@ Clocks
   stable before software requests mode W, because a request for W with PLL A
   stopped stops the core clock until ``rst_core_n``.
 * The FFT engine must be clocked from ``clk_core_out``. That clock pauses for
-  a few nanoseconds at every mode switch, stops while ``rst_core_n`` is low,
-  and never gives a pulse shorter than half a pll_a period.
+  a few nanoseconds at every mode switch and stops while ``rst_core_n`` is
+  low. The mux gives no pulse shorter than the running clock's steady phases,
+  but in mode W the steady low phase at ``clk_core_out`` is 307.3 ps at SS and
+  336.0 ps at FF, under half a pll_a period, from the duty-cycle distortion of
+  the merge gate and the tree (timed mode-switch run, run 13).
 * ``test_mode`` puts scan_clk on every tree and releases the reset
   synchronizers. It must be low in functional operation, and ``clk_scan`` is
   tied low.

@@ -88,7 +88,9 @@ waits for data. The output flops load when ``fft_ready`` is high or
 A disabled lane shows ``fft_valid`` low. Windows start in every enabled lane
 in the same core cycle, and WINDOWS counts the starts.
 
-``clk_core_out`` has no pulse shorter than half a pll_a period. It pauses at a
+``clk_core_out`` has no pulse shorter than the running clock's steady phases,
+and in mode W its steady low phase is 307.3 ps at SS and 336.0 ps at FF, under
+half a pll_a period (Specification, Clocks, clock mux and mode switch). It pauses at a
 mode switch (5.8 to 7.1 ns for W to N, 3.5 to 4.2 ns for N to W) and stops
 while ``rst_core_n`` is low and for up to three pll_b cycles after.
 

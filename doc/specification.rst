@@ -562,9 +562,10 @@ asynchronously cleared flop), so it shows exactly what the gate's latch holds,
 and the other legs synchronize it.
 
 Each gate passes only whole pulses and no leg opens before the others are
-closed, so the shortest core_clk pulse is a whole high phase of pll_a, half
-its period (354.5 ps). The mux keeps this rule only if a want holds until its
-leg has opened and been seen open. select_a moves only at slot edges, which
+closed, so the mux itself never makes a pulse shorter than a phase of the
+running clock, half a pll_a period (354.61 ps) at the gate inputs. The mux
+keeps this rule only if a want holds until its leg has opened and been seen
+open. select_a moves only at slot edges, which
 are far apart. ``test_mode`` must stay at each level for at least 100 ns (ten
 scan_clk periods), because the scan leg can take its request up to about 60 ns
 after ``test_mode`` rises, and a shorter level could then open two legs. The
@@ -584,6 +585,23 @@ an old period plus four to five new periods:
 * N to W: 0.68 + 4 x 0.709 to 0.68 + 5 x 0.709, that is 3.5 to 4.2 ns
 
 ``clk_core_out`` pauses with it.
+
+The cells then distort the duty cycle. In every non-inverting stage the
+falling edge is slower than the rising one, so each steady low phase of pll_a
+comes out shorter than half a period and each high phase longer. The timed
+mode-switch run (SDF of the run 13 layout, 1 fs) measures 326.5 ps low at the
+merge gate and 307.3 ps at ``clk_core_out`` at SS, and 336.0 ps at
+``clk_core_out`` at FF. The OR3 merge gate gives most of it, because its
+output falls through three PMOS devices in series (22 ps slower than it rises
+at SS, 12 ps at FF, each cell timed alone by ``make duty-cells``). With any distortion at all one of
+the two phases is under half a period, so the requirement's bound on core_clk
+pulses is met only for the pulses that the mux makes at a switch, and the
+steady phases are a known miss. An AND4x2 RVT cell in the pll_a leg, whose
+output rises through four NMOS devices in series, would take back 21.5 ps at SS
+and 9.5 ps at FF, and two of them would leave under 5 ps at both corners. Two cost
+about 100 ps of pll_a insertion at SS, against 75 ps of room under the 380 ps
+limit (305 ps in run 13), so one would fit and halve the distortion at SS. No
+such cell is in the layout.
 
 select_a is a core_clk flop in the sequencer that ``rst_core_n`` clears
 asynchronously to 0, so the block always starts on pll_b (design review, DR3).

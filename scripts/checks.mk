@@ -90,3 +90,16 @@ routing-clean-case: | build
 	else \
 	    echo "refused tests/cases/routing/short.rpt"; \
 	fi
+
+# DUTY CYCLE OF CLOCK CELLS
+# Rise and fall delays of the merge gate and of cells that could take back its
+# distortion, each timed alone at SS and FF (Specification, Clocks, clock mux and mode
+# switch).
+duty-cells:
+	@mkdir -p build/duty
+	@for corner in SS FF; do \
+	    DUTY_CORNER=$$corner DUTY_OUT=build/duty/cells_$$corner.tsv $(PNR) scripts/duty_cells.tcl \
+	        > build/duty/cells_$$corner.log 2>&1 || { tail -5 build/duty/cells_$$corner.log; exit 1; }; \
+	    grep -c . build/duty/cells_$$corner.tsv > /dev/null || exit 1; \
+	done
+	@grep -h -P "^OR3x4_SL\tA|^AND4x2_R\tC" build/duty/cells_SS.tsv build/duty/cells_FF.tsv
