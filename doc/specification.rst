@@ -226,11 +226,27 @@ these outputs wrongly, and both are known misses of the requirement:
 A numerology switch to an entry whose step is shorter than the old path's
 period (for example W from entry 0 to entry 2) leaves tau behind t1 for a few
 outputs of the new slot, because centres chosen before the switch keep their
-old path. They lie inside the 16 samples that the CP clamp keeps out of the
-windows only while the half-band and Farrow pipeline spans at most 5 inputs
-between the last old decision and the first centre chosen under the new
-entry. That span is not derived here, and the numerology run covers the
-switch between entries of 245.76 and 491.52 Msps in mode W only.
+old path. Each lane loads the new entry's codes and step at the end of the
+cycle of its slot-ending Farrow decision. An input reaches the Farrow 10
+cycles after it enters the half-band (9 to the half-band's output and one to
+the decision), and the lane reads its FIFO at most every other cycle, so up
+to 5 inputs after the decision's newest tap are still chosen under the old
+entry. At the deframer's rates only 4 arrive in 10 cycles (4.5 words at
+640 Msps in W, 4.3 at 320 Msps in N), and 5 only while the lane drains a FIFO
+backlog.
+
+``make numerology-pairs`` switches once between every ordered pair of
+reset-table entries that a mode can use, at ten CP lengths each, on the RTL
+with a probe on each lane's Farrow. At the deframer's rates every pair passes.
+The last output behind t1 is at new-slot index 15 for W entry 0 to 2 and for
+N entry 3 to 1, one short of the 16 samples that the CP clamp keeps out of the
+windows. ``make numerology-pairs-backlog`` shortens the dfr_clk period (1412 ps
+in W, 1350 ps in N), so that the lane reads every other cycle as it does after
+a backlog. Those two pairs then reach index 18 and 19, window 0 of the new slot
+starts up to 0.70 output samples off, and the runs fail (W 10 of 10, N 6 of
+10). In operation a backlog at a slot end can follow when the FFT engine holds
+``fft_ready`` low long enough to fill the FIFO and then raises it. No run makes
+that case within the deframer's rate, and the miss stands.
 
 A numerology switch changes the entry in the cycle after the Farrow has
 decided the last output of the old slot. Every centre chosen after that takes

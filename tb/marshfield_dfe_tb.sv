@@ -1876,6 +1876,135 @@ module marshfield_dfe_tb;
     cfg_expect(ADDR_STATUS, 32'h0, 32'h3, "STATUS after the mode W request was withdrawn");
   endtask
 
+  // NUMEROLOGY SWITCH PAIRS
+  // +mode=w|n +from=E +to=E, with E a reset-table entry index. Each entry keeps its step and codes and gets
+  // a short frame whose symbol 0 has cp_first 16, so that window 0 of the new slot starts at the edge of the
+  // CP guard. The switch happens once, from a clean start on the old entry. This run is not in the list of
+  // sign-off runs; make numerology-pairs runs it on the RTL with a view of each lane's Farrow.
+  localparam int PROBE_CP_FIRST = 16;
+  int probe_cp = 18;
+
+  function automatic dfe_entry_t probe_entry(input int e, input int fft_log2);
+    dfe_entry_t entry;
+    entry = reset_entry(e);
+    entry.fft_log2 = fft_log2;
+    entry.cp = probe_cp;
+    entry.cp_first = PROBE_CP_FIRST;
+    return entry;
+  endfunction
+
+  function automatic real path_period(input dfe_entry_t entry, input bit spaced2);
+    return real'((spaced2 + 1) << dfe_decim_of(entry, spaced2));
+  endfunction
+
+  task automatic test_switch_pair();
+    string      mode_text;
+    bit         mode_w;
+    int         from_entry;
+    int         to_entry;
+    int         skew;
+    dfe_entry_t old_entry;
+    dfe_entry_t new_entry;
+    longint     limit;
+    int         first;
+    int         length;
+    int         count;
+    int         window_start;
+    int         new_mixed [4];
+    if (!$value$plusargs("mode=%s", mode_text) || !$value$plusargs("from=%d", from_entry) ||
+        !$value$plusargs("to=%d", to_entry)) begin
+      fail("switch_pair needs +mode=w|n, +from=E and +to=E");
+      return;
+    end
+    if (!$value$plusargs("skew=%d", skew))
+      skew = 1;
+    void'($value$plusargs("cp=%d", probe_cp));
+    // A shorter dfr_clk period keeps the lane reading every other cycle, as after a FIFO backlog
+    void'($value$plusargs("dfr_ps=%d", dfr_ps));
+    mode_w = (mode_text == "w");
+    if (!mode_w && mode_text != "n")
+      fail($sformatf("switch_pair: mode %s is neither w nor n", mode_text));
+    if (from_entry == to_entry || from_entry < 0 || from_entry > 3 || to_entry < 0 || to_entry > 3)
+      fail($sformatf("switch_pair: entries %0d and %0d are not two reset-table entries", from_entry, to_entry));
+    old_entry = probe_entry(from_entry, 4);
+    new_entry = probe_entry(to_entry, 5);
+    if (real'(old_entry.step) / 16777216.0 < path_period(old_entry, !mode_w) ||
+        real'(new_entry.step) / 16777216.0 < path_period(new_entry, !mode_w))
+      fail($sformatf("switch_pair: entry %0d or %0d cannot be used in mode %s", from_entry, to_entry, mode_text));
+    note($sformatf("switch_pair: cp %0d, dfr_clk %0d ps, skew %0d dfr periods per lane", probe_cp, dfr_ps, skew));
+    note($sformatf("switch_pair mode %s: entry %0d (step %0.4f, path period %0.0f) to entry %0d (step %0.4f, path period %0.0f), new step %s the old path period",
+                   mode_text, from_entry, real'(old_entry.step) / 16777216.0, path_period(old_entry, !mode_w), to_entry,
+                   real'(new_entry.step) / 16777216.0, path_period(new_entry, !mode_w),
+                   (real'(new_entry.step) / 16777216.0 < path_period(old_entry, !mode_w)) ? "shorter than" : "not shorter than"));
+    watchdog_ns = 120000.0;
+    release_resets();
+    for (int s = 0; s < LANES; s++)
+      dfr_skew[s] = skew * s;
+
+    // Mode W is entered on a warm-up epoch, so that the probed epoch has no rate step
+    if (mode_w) begin
+      start_epoch(entry_245(4, 20, 24), 4'hF, 1'b1, 1'b1);
+      traffic_set(TRAFFIC_HALF);
+      wait_status(32'h1, 32'h1, 20000.0, "mode W");
+      drain(200);
+      epoch_end();
+    end
+
+    control_write(4'h0, mode_w, from_entry);
+    start_epoch(old_entry, 4'hF, mode_w, 1'b1);
+    program_entry(to_entry, new_entry);
+    traffic_set(mode_w ? TRAFFIC_FULL : TRAFFIC_HALF);
+    limit = core_edge + 40000;
+    while (board.win_first[0].size() < 2 && core_edge < limit)
+      wait_core_edges(16);
+    request_numerology(to_entry);
+    wait_status(32'h70, 32'(to_entry) << 4, 60000.0, $sformatf("numerology %0d in the readers", to_entry));
+    limit = core_edge + 60000;
+    while (board.win_first[0].size() < SLOT_SYMBOLS + 6 && core_edge < limit)
+      wait_core_edges(16);
+    if (board.win_first[0].size() < SLOT_SYMBOLS + 6)
+      fail($sformatf("switch_pair: lane 0 shows %0d windows, %0d expected", board.win_first[0].size(), SLOT_SYMBOLS + 6));
+    drain(400);
+    epoch_end();
+    expect_no_drops("the numerology switch");
+
+    // Windows of the new slot against the model's transients
+    for (int s = 0; s < LANES; s++) begin
+      new_mixed[s] = 0;
+      window_start = -1;
+      if (board.model.lane[s].slot_base.size() < 2) begin
+        fail($sformatf("switch_pair lane %0d: the model has no second slot", s));
+        continue;
+      end
+      for (int w = SLOT_SYMBOLS; w < board.win_first[s].size(); w++) begin
+        void'(board.model.window(s, w, 0, first, length));
+        if (w == SLOT_SYMBOLS)
+          window_start = first - board.model.lane[s].slot_base[1];
+        count = board.observed_length(s, w);
+        for (int i = 0; i < count && first + i < board.model.lane[s].out.size(); i++)
+          if (board.model.lane[s].out[first + i].mixed)
+            new_mixed[s]++;
+      end
+      note($sformatf("switch_pair lane %0d: window 0 of the new slot starts at index %0d, %0d model transients inside the new slot's windows",
+                     s, window_start, new_mixed[s]));
+      if (board.win_edge[s].size() > SLOT_SYMBOLS)
+        note($sformatf("switch_pair lane %0d: first sample of window %0d taken at core edge %0d, %0.3f ns", s,
+                       SLOT_SYMBOLS, board.win_edge[s][SLOT_SYMBOLS], board.win_time[s][SLOT_SYMBOLS]));
+      if (window_start != PROBE_CP_FIRST)
+        fail($sformatf("switch_pair lane %0d: window 0 of the new slot starts at index %0d, not %0d", s, window_start,
+                       PROBE_CP_FIRST));
+      if (new_mixed[s] != 0)
+        fail($sformatf("switch_pair lane %0d: %0d transient samples of the model inside the new slot's windows", s,
+                       new_mixed[s]));
+    end
+    $display("FIGURE switch_pair_timing_error %0.5f", board.epoch_worst_phase / 64.0);
+    $display("FIGURE switch_pair_limit_share %0.4f", board.epoch_worst_phase);
+    $display("FIGURE switch_pair_transients %0d", board.epoch_mixed_samples);
+
+    for (int s = 0; s < LANES; s++)
+      dfr_skew[s] = 0;
+  endtask
+
   // RUNS
   // Each run has its own process, so the simulator compiles them as separate routines.
 
@@ -1985,7 +2114,15 @@ module marshfield_dfe_tb;
 
   initial begin
     wait (run_started);
-    if (test_name != "workload" && test_name != "throughput" && test_name != "mode_switch" && test_name != "decimation_switch" && test_name != "numerology" && test_name != "timing_advance" && test_name != "ready" && test_name != "resets_alone" && test_name != "resets_together" && test_name != "registers" && test_name != "powerup" && test_name != "corner_cases") begin
+    if (test_name == "switch_pair") begin
+      test_switch_pair();
+      run_done = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (run_started);
+    if (test_name != "switch_pair" && test_name != "workload" && test_name != "throughput" && test_name != "mode_switch" && test_name != "decimation_switch" && test_name != "numerology" && test_name != "timing_advance" && test_name != "ready" && test_name != "resets_alone" && test_name != "resets_together" && test_name != "registers" && test_name != "powerup" && test_name != "corner_cases") begin
       fail($sformatf("unknown run %s", test_name));
       run_done = 1'b1;
     end
