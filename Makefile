@@ -166,8 +166,8 @@ test:
 # The hand-off views first, since the whole sign-off run holds the committed ones to
 # them, then that run on the routed layout and GDS, then the project's own checks:
 # netlist simulations, clock trees, cell figures, random start states and power by
-# mode, the timed mode-switch run at SS and FF (about 30 minutes side by side) and the
-# numerology switch pairs on the RTL (two minutes).
+# mode, the aligner's proof for the surviving mutant, the timed mode-switch run at SS and
+# FF (about 30 minutes side by side) and the numerology switch pairs on the RTL.
 # SIGNOFF_ARGS=--record renews runs/signoff.csv after a change that moves the main
 # figures.
 SIGNOFF_ARGS ?=
@@ -180,6 +180,7 @@ signoff: $(LAYOUT_DIR)/final.gds
 	$(MAKE) clock_check_summary cell_figures clock_check_cases
 	$(MAKE) start-state
 	$(MAKE) power-modes
+	$(MAKE) aligner-proof aligner-proof-case
 	$(MAKE) -k -j 3 mode-switch-timed mode-switch-timed-cases numerology-pairs numerology-pairs-backlog
 
 # The README's picture is the routed layout, shrunk (ImageMagick).
@@ -196,3 +197,4 @@ include scripts/power.mk
 include scripts/handoff.mk
 include scripts/start_state.mk
 include scripts/numerology_pairs.mk
+include scripts/formal.mk
