@@ -36,11 +36,11 @@ handoff: $(HANDOFF_VIEWS)
 # sign-off's own extraction, copied as it is. The extraction runs alone, about 15
 # minutes, so that make signoff can build the views before the whole run compares
 # them with the committed ones. It gives the whole run's SPEF but for the date line.
-$(HANDOFF_EXTRACTION)/report.json: $(HANDOFF_LAYOUT)/final.def $(HANDOFF_LAYOUT)/final.v
-	signoff run signoff/marshfield_dfe.toml --only parasitics --out $(HANDOFF_EXTRACTION)
+HANDOFF_EXTRACTED := $(HANDOFF_CORNERS:%=$(HANDOFF_EXTRACTION)/parasitics/%.spef)
 
-$(HANDOFF_EXTRACTION)/parasitics/%.spef: $(HANDOFF_EXTRACTION)/report.json
-	@test -f $@ || (echo "FAIL the extraction left no $@"; exit 1)
+$(HANDOFF_EXTRACTED) &: $(HANDOFF_LAYOUT)/final.def $(HANDOFF_LAYOUT)/final.v
+	signoff run signoff/marshfield_dfe.toml --only parasitics --out $(HANDOFF_EXTRACTION)
+	@for spef in $(HANDOFF_EXTRACTED); do test -f $$spef || { echo "FAIL the extraction left no $$spef"; exit 1; }; done
 
 $(HANDOFF_DIR)/marshfield_dfe.%: $(HANDOFF_LAYOUT)/final.%
 	@mkdir -p $(@D)
