@@ -3,7 +3,7 @@ Release 1.0
 
 Release 1.0 of ``marshfield_dfe`` is the routed four-lane block that ``make
 flow`` builds at the release commit, with its hand-off views. The release run
-(run 13, ``runs/013-release.rst``) was made from a clean clone with an empty
+(run 15, ``runs/015-release.rst``) was made from a clean clone with an empty
 build folder.
 
 What is released
@@ -28,15 +28,14 @@ Verdicts of the release run
 
    * - Command
      - Verdict
-   * - ``make signoff SIGNOFF_ARGS=--record`` (commit ``08525c6``)
-     - SIGNOFF FAIL: crossings (FFT port paths not yet named) and rebuilt
-       (views not yet built); 27 checks passed. The project's own checks are
-       in the run record.
+   * - ``make signoff`` (commit ``3d8b55b``), which builds the views first
+     - SIGNOFF PASS: 30 checks passed, rebuilt (14 of 14) among them; lock,
+       frozen, antenna and levels not applicable. The project's own checks are
+       in the run record, and the timed mode-switch run fails as listed.
    * - ``make handoff``
-     - every view built, exit 0
-   * - ``signoff run signoff/marshfield_dfe.toml --release`` (commit ``cd11ab4``)
-     - SIGNOFF PASS: 30 checks passed, rebuilt, crossings, faults (8 of 8) and
-       record among them; lock, frozen, antenna and levels not applicable
+     - every view built, nothing left to rebuild after ``make signoff``
+   * - ``signoff run signoff/marshfield_dfe.toml --release`` (commit ``61b81e3``)
+     - SIGNOFF PASS: 30 checks passed, rebuilt (14 of 14), crossings, faults (8 of 8) and record (22 of 22) among them; lock, frozen, antenna and levels not applicable (52 minutes)
 
 What stays open
 ---------------
@@ -46,11 +45,14 @@ Each is listed in ``signoff/pending`` with its figure.
 * Rate-step transients: outputs with unequally spaced Farrow taps are left out
   of the tone check, and some can lie up to 0.19 (entry 0) and 0.37 (entry 1)
   output samples off, by reasoning.
-* A numerology switch to a shorter step keeps tau behind for a few outputs,
-  and the pipeline span that keeps them inside the CP guard is not derived.
+* A numerology switch from W entry 0 to 2 or N entry 3 to 1 while the lane
+  drains a FIFO backlog at the slot end puts outputs behind t1 past the CP
+  guard, and window 0 of the new slot is up to 0.70 output samples off
+  (``make numerology-pairs-backlog``). At the deframer's rates every pair
+  passes.
 * The timed mode-switch run (SDF, 1 fs) finds the steady low phases of pll_a
   under half a period, from the duty-cycle distortion of the merge gate and the
-  tree, 307.3 ps at ``clk_core_out`` at SS and 336.0 ps at FF, while no phase at a switch is shorter than the steady ones and the bad case is refused.
-* The timing model's ``fft_`` port slacks lie up to 18 ps from flat timing in
-  modes w and n.
-* Mutant 27 survives, and by reasoning changes no output.
+  tree, 307.3 ps at ``clk_core_out`` at SS and 336.0 ps at FF. No phase at a
+  switch is shorter than the steady ones, and the bad case is refused.
+* Mutant 27 survives. A property proof shows that the value it changes is never
+  read.

@@ -1,7 +1,8 @@
-Run 13: release 1.0
-===================
+Run 13: release candidate
+=========================
 
-The release run was made from a clean clone of commit ``08525c6`` with an empty
+The timing models of this run missed the flat timing on the FFT port, which
+run 14 traced and fixed, so run 15 is the release. This release run was made from a clean clone of commit ``08525c6`` with an empty
 build folder, in three commands: ``make signoff SIGNOFF_ARGS=--record``, ``make
 handoff`` and ``signoff run signoff/marshfield_dfe.toml --release``. The flow
 rebuilt the layout in 15 minutes on eight threads, and its final DEF was

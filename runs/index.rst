@@ -24,7 +24,9 @@ Run  What                          Stage        WNS (ps)  TNS    Hold      Overf
 10   sign-off on frozen layout     sign-off     +6.7      0      +6.9 ps   0         0      SIGNOFF PASS, 64.2%
 11   decimation switch on entry 0  RTL bench    n/a       n/a    n/a       n/a       n/a    1.37 -> 0.00063 samples
 12   random start states           simulation   n/a       n/a    n/a       n/a       n/a    9 of 40 -> 0 of 40 fail
-13   release 1.0                   sign-off     +2.8      0      +9.5 ps   0         0      SIGNOFF PASS, 69.5%
+13   release candidate             sign-off     +2.8      0      +9.5 ps   0         0      SIGNOFF PASS, 69.5%
+14   timing model against flat     hand-off     n/a       n/a    n/a       n/a       n/a    FFT port gap 33.6 -> 1.5 ps
+15   release 1.0                   sign-off     +2.8      0      +9.5 ps   0         0      SIGNOFF PASS, 69.5%
 ===  ============================  ===========  ========  =====  ========  ========  =====  ==========================
 
 Records of the runs that decided something:
@@ -41,6 +43,8 @@ Records of the runs that decided something:
 * ``011-decimation-switch.rst``
 * ``012-start-state.rst``
 * ``013-release.rst``
+* ``014-timing-model.rst``
+* ``015-release.rst``
 
 ``signoff.csv`` holds the main figures of the last recorded sign-off run
 (``signoff run --record``), which the sign-off command compares later runs with.
