@@ -4,7 +4,7 @@
 FORMAL_DIR := build/formal
 FORMAL_JOB := tb/formal/aligner_half_frame.sby
 FORMAL_TIMEOUT ?= 900
-ALIGNER_CASES := $(wildcard tests/cases/aligner_*.sed)
+ALIGNER_CASES := $(wildcard tests/cases/formal/aligner_*.sed)
 
 .PHONY: aligner-proof aligner-proof-case
 
