@@ -37,6 +37,11 @@ Verdicts of the release run
    * - ``signoff run signoff/marshfield_dfe.toml --release`` (commit ``61b81e3``)
      - SIGNOFF PASS: 30 checks passed, rebuilt (14 of 14), crossings, faults (8 of 8) and record (22 of 22) among them; lock, frozen, antenna and levels not applicable (52 minutes)
 
+The commits after the release commit move the aligner proof's bad cases to
+``tests/cases/formal/``, since ``make test`` had taken them as equivalence
+cases, and list the new steps in ``tools/README.rst``. They change no design,
+flow or sign-off file.
+
 What stays open
 ---------------
 
