@@ -328,3 +328,107 @@ review read.
      - low
      - Added, with a reference to the mode switch sequence.
      - this specification.
+
+Fourth review: Farrow timing at rate steps and switches
+-------------------------------------------------------
+
+Release 1.1 changes the Farrow resampler so that the time of every output is
+kept at rate steps, numerology switches and backlogs (Specification, Farrow
+resampler): mu from an exact reciprocal of the gap, a decision for every
+output time in a gap, an input queue, and decisions that wait for the
+aligner's free space. Before it was built, the requirements and the changed
+specification sections alone were read by a reviewer who worked cases
+through them, without the RTL or the bench. The table keeps each finding, and
+the runs that cover the items are those of run 16.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 7 33 20
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1
+     - Mode W, entry 2, ``fft_ready`` held low until 199 words are dropped.
+       The gap of 200 dfr periods reads as -56 in the modulo-256 compare, the
+       lane gives no output for 256 periods and leaves the common grid for
+       good. Gaps from 16 to 127 keep the grid, but each of their outputs
+       costs two cycles without FIFO reads, so more words are dropped behind
+       them.
+     - medium
+     - Not fixed: words are dropped only when the FFT engine holds ready low
+       past the FIFO's headroom, which the interface forbids for a working
+       receiver. A line now gives at most four outputs, which ends the chain
+       of drops, and the Interface notes (FIFO headroom) tell software to
+       restart the lanes when DROP shows drops. A 16-bit compare would need
+       a 40-bit phase accumulator in the one-cycle loop.
+     - corner_cases (dropped words, restart).
+   * - 2
+     - The mu product was to be formed in one cycle by a 20 by 20 multiplier,
+       while each Horner step, 29 by 17, takes two.
+     - medium
+     - Kept at one stage and timed: the mu path closes in mode w at SS with
+       the rest of the layout (run 16). The product is registered, and the
+       clamp of the first form was replaced by a reciprocal rounded down,
+       which never reaches 1.
+     - sign-off slack on the routed layout.
+   * - 3
+     - Entry 1, step from 320 to 640 Msps. The rule sends centres 213 to 217
+       to dec 1, while the example said that 213 to 215 were on dec 2.
+     - medium
+     - Example corrected to the rule, which the model and the RTL follow.
+     - decimation_switch.
+   * - 4
+     - A step below the input spacing (entry 2 in mode N, or a step of 0)
+       makes every decision output, so the line is never done and the lane
+       stops reading for good.
+     - medium
+     - A line gives at most four outputs, the most that a usable entry puts
+       in one gap, so such an entry misplaces outputs and drops words but
+       never stops a lane. The table's reason for unusable entries was
+       corrected.
+     - corner_cases (entry 2 in mode N).
+   * - 5
+     - Priming was read as letting 5 more words enter the line after it is
+       primed, so that T0 could be taken before a lane's last sample and the
+       first outputs start with tau below t1.
+     - low
+     - Does not hold: the lane reads one word at a time while priming and
+       stops at the fourth word that gives a sample. Text clarified, and the
+       queue added to the restart's clear list.
+     - every bench run (start and common grid).
+   * - 6
+     - W entry 0 to 2 and N entry 3 to 1: the old path's gaps after the switch
+       hold up to four outputs each, the lane stops reading for up to 16
+       cycles, and a FIFO that holds more than about 57 words at the slot edge
+       drops words.
+     - low
+     - Outputs without a decision to take now cost one cycle, the lane reads
+       on while the queue holds one sample, and the headroom (8 words, 130 ns
+       of drain in W and 170 ns in N after a full FIFO) is stated in the
+       Interface notes. A deeper queue would not help, because the Farrow has
+       no spare cycles while the lane reads every other cycle.
+     - numerology-pairs-ready.
+   * - 7
+     - The order of the deframer's rate change and the core clock switch,
+       and the deframer's rate after ``rst_core_n`` in mode W, are not bounded.
+     - low
+     - Not changed in this release. The mode switch sequence (Interface
+       notes) already orders the deframer's rate change after STATUS shows
+       the mode.
+     - mode_switch.
+   * - 8
+     - The reset text assumed a core clock pause of 4.1 ns where the mode
+       switch can pause it for 7.1 ns, and no rule covers leaving test_mode.
+     - low
+     - Not changed in this release, outside the Farrow change.
+     - none.
+   * - 9
+     - Text had the multipliers take a decision's Q in the cycle after it,
+       before the mu stage; the list of four-output switches left out W entry
+       3 to entry 2.
+     - low
+     - Text corrected.
+     - this specification.

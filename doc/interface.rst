@@ -114,6 +114,27 @@ With ready low in a lane in those 4 cycles the first row does not hold, and
 the word moves this window or the next, alike in every lane. Of several words
 before a window, the latest that is in time counts.
 
+FIFO headroom
+~~~~~~~~~~~~~
+
+The engine may hold ``fft_ready`` low. The lane's buffer then fills, the lane
+stops reading its FIFO, and the FIFO fills at the deframer's rate. Raised
+again, ready lets the lane drain the FIFO at its capacity, 65 Msps faster than
+the deframer in mode W and 48.64 Msps in mode N. A numerology switch to a
+shorter step (W from entry 0 or 3 to entry 2, N from entry 3 to entry 1 of the
+reset table) stops the lane's reads for up to 16 core cycles, so the FIFO
+must have room for 8 more words at the slot edge where the switch takes
+effect. A FIFO that was full has that room once it has drained for 130 ns in
+mode W and 170 ns in mode N. Words that find the FIFO full are dropped and
+counted (Deframer port). The outputs in a gap of up to four output periods
+that drops leave are interpolated across it, with their time on the grid. A
+wider gap leaves the lane behind its grid. It then catches up by up to four
+outputs a sample, which are misplaced meanwhile, and takes the FIFO's reads,
+so more words can be dropped behind it. A gap of 128 dfr periods or more is
+beyond the modulo-256 time compare of the Farrow. Software that sees drops in
+DROP s should restart the lanes by a write that changes the lane enable in
+CONTROL (Registers).
+
 Register port
 -------------
 

@@ -71,9 +71,10 @@ A full FIFO (64 words) drains in 64 / 65 Msps = 985 ns in W and
 FIFO after 64 x 1.5625 ns = 100 ns in W and 200 ns in N. The core clock pause
 at a mode switch (Clock mux) is at most 7.1 ns, which is 5 words at 640 Msps.
 
-Downstream of the FIFO the rate only falls. The Farrow gives at most one
-output per post-decimation sample, so the aligner writes at most one sample
-every two cycles. Its SRAMs take one 64-bit word (two samples) per write slot
+Downstream of the FIFO the rate only falls. In steady traffic the Farrow
+gives at most one output per post-decimation sample, and its decisions are at
+least two cycles apart in every case (Farrow resampler), so the aligner writes
+at most one sample every two cycles. Its SRAMs take one 64-bit word (two samples) per write slot
 and give one word per read slot, each slot every other cycle, so both the
 writer and the reader have twice the rate the Farrow can deliver.
 
@@ -91,8 +92,9 @@ reset.
 The storage is one ``dfe_regfile_64x64`` of 64 entries, read data one cycle
 after the read enable. Pointers are 7-bit Gray codes crossed by two-stage
 synchronizers in each direction. The lane reads a word only when the FIFO is
-not empty, the lane is running or priming and not restarting, and the
-aligner's free space is at least 48 samples (Overlap buffers).
+not empty, the lane is running or priming and not restarting, the aligner's
+free space is at least 48 samples (Overlap buffers) and the Farrow's input
+queue holds fewer than two samples (Farrow resampler).
 
 The spacing of sample n is ts(n) - ts(n-1) modulo 2^16. A sample is spaced 2
 if its spacing is 2 or more, and spaced 1 otherwise. The first sample after a
@@ -180,9 +182,11 @@ last one before a change is given regardless of parity. Whether the next
 centre changes path is known from the spacings already in the tap line (the
 paths of x[n-14] for dec 2, and of x[n-14] and x[n-13] for dec 4, each with the
 fallback). A change into dec 4 at an odd
-centre gives its first sample at the next even centre. With entry 1, for example, centre times 212 (dec 1) and then 213,
-214, 215 (dec 2) give the samples 212, 213 and 215 at a step from 320 to
-640 Msps. Centre times 297 to 304 (dec 2, the last 640 Msps input at 304) and then 306,
+centre gives its first sample at the next even centre. With entry 1, for
+example, at a step from 320 to 640 Msps (inputs 204, 206, ..., 212, 213, 214,
+and so on), the centres 213 to 217 fall back to dec 1, because x[n-20] is
+still spaced 2, and 218 is the first on dec 2, so the samples are 212, 213,
+214, 215, 216, 217, 218, 220 and so on. Centre times 297 to 304 (dec 2, the last 640 Msps input at 304) and then 306,
 308 (dec 1) give 297, 299, 300, 301, 302, 303, 304 and 306 at a step down,
 since the centres from 300 on fall back to dec 1.
 
@@ -205,52 +209,45 @@ Farrow's last old output. With the common centre alone, samples whose filter
 taps spanned the step were still off by up to 0.020 output samples on entry 0,
 1.25 times the limit, which the fallback to shorter paths removes.
 
-Every output whose four Farrow taps are unequally spaced is a transient,
-because the cubic kernel assumes equal spacing, and the bench leaves such
-outputs out of the tone check (8 to 40 per run). Two effects place some of
-these outputs wrongly, and both are known misses of the requirement:
+Every output whose four Farrow taps are unequally spaced is a transient in
+value, because the cubic kernel assumes equal spacing, and near a rate step
+the dec 1 fallback also lets signal above the new band alias into a few
+outputs. Its time is exact all the same: the Farrow takes mu from an exact
+reciprocal of the gap t2 - t1 and decides again on the same taps for every
+output time that a gap holds (Farrow resampler). The bench therefore checks
+the time of every output, and leaves only these value transients out of its
+tone check, with their count in the log.
 
-* The Farrow scales mu by the power of two nearest below the gap t2 - t1
-  (Farrow resampler). A gap of 3, 5, 6 or 7 dfr periods, which a step from
-  640 to 320 Msps, a numerology switch or dropped words can make, is scaled
-  wrongly for the outputs in it, up to 1 dfr period off (0.19 output samples
-  on entry 0). The fix is an exact reciprocal of the gap in the mu path, one
-  pipeline stage ahead of the Horner multipliers.
-* The Farrow gives at most one output per post-decimation sample. On entry 1
-  (step 2.6 dfr periods) the gap of 3 at a step from 640 to 320 Msps holds two
-  output times, so the second is taken at mu = 0, up to 0.37 output samples
-  off with today's mu (0.14 with an exact reciprocal). The fix is a second
-  decision on the same taps, which the aligner's free-space margin must then
-  allow for.
-
-A numerology switch to an entry whose step is shorter than the old path's
-period (for example W from entry 0 to entry 2) leaves tau behind t1 for a few
-outputs of the new slot, because centres chosen before the switch keep their
-old path. Each lane loads the new entry's codes and step at the end of the
-cycle of its slot-ending Farrow decision. An input reaches the Farrow 10
-cycles after it enters the half-band (9 to the half-band's output and one to
-the decision), and the lane reads its FIFO at most every other cycle, so up
-to 5 inputs after the decision's newest tap are still chosen under the old
-entry. At the deframer's rates only 4 arrive in 10 cycles (4.5 words at
-640 Msps in W, 4.3 at 320 Msps in N), and 5 only while the lane drains a FIFO
-backlog.
-
-``make numerology-pairs`` switches once between every ordered pair of
-reset-table entries that a mode can use, at ten CP lengths each, on the RTL
-with a probe on each lane's Farrow. At the deframer's rates every pair passes.
-The last output behind t1 is at new-slot index 15 for W entry 0 to 2 and for
-N entry 3 to 1, one short of the 16 samples that the CP clamp keeps out of the
-windows. ``make numerology-pairs-backlog`` shortens the dfr_clk period (1412 ps
-in W, 1350 ps in N), so that the lane reads every other cycle as it does after
-a backlog. Those two pairs then reach index 18 and 19, window 0 of the new slot
-starts up to 0.70 output samples off, and the runs fail (W 10 of 10, N 6 of
-10). In operation a backlog at a slot end can follow when the FFT engine holds
-``fft_ready`` low long enough to fill the FIFO and then raises it. No run makes
-that case within the deframer's rate, and the miss stands.
+The first release scaled mu by the power of two nearest below the gap and
+gave at most one output per post-decimation sample. A gap of 3 dfr periods at
+a step from 640 to 320 Msps was then scaled wrongly (up to 0.19 output
+samples off on entry 0), and on entry 1 (step 2.6 dfr periods) the same gap
+holds two output times, of which the second was taken at mu = 0 (up to 0.37
+output samples off).
 
 A numerology switch changes the entry in the cycle after the Farrow has
 decided the last output of the old slot. Every centre chosen after that takes
-its path from the new entry.
+its path from the new entry. Centres chosen before it keep their old path, and
+some of them reach the Farrow after the decision. An input reaches the Farrow
+10 cycles after it enters the half-band (9 to the half-band's output and one
+to the decision), and the lane reads its FIFO at most every other cycle, so up
+to 5 inputs after the decision's newest tap are still chosen under the old
+entry (4 at the deframer's rates, 5 while the lane drains a FIFO backlog).
+Where the new step is shorter than the old path's period (W from entry 0 to
+entry 2, N from entry 3 to entry 1), a gap of the old path holds up to four
+output times of the new slot. The Farrow decides once for each of them on the
+same taps, so the grid carries on exactly, whatever the FIFO's fill. The old
+path's samples only narrow the band of the first outputs of the new slot,
+which lie in the 16 samples that the CP clamp keeps out of the windows
+(Framing, CP removal and windows).
+
+The first release took one output per sample, so tau fell behind t1 for a few
+outputs of the new slot. At the deframer's rates the last such output was at
+new-slot index 15, but after a backlog it reached index 18 and 19 and window 0
+of the new slot started up to 0.70 output samples off. Changing the entry for
+the centres already in flight would need the half-band to recompute them,
+while repeated decisions keep the old centres and place every output time on
+them, so we took the second.
 
 Farrow resampler
 ----------------
@@ -279,37 +276,81 @@ adder (Orlov and Tsilker, "Computer Organization", chapter 7, section
 "Speeding up integer multiplication"). The architecture plan sizes it at about
 26 by 16 bits. The design uses 29 by 16, because h reaches 29 bits with 24-bit
 inputs. I and Q share the multipliers on alternate cycles. The output leaves
-about 10 cycles after the decision, in order.
+12 cycles after the decision, in order.
 
 The phase accumulator holds ``tau``, the time of the next output, as a 32-bit
 unsigned Q8.24 number in dfr_clk periods. Its integer bits 31:24 compare with
 timestamp bits 7:0, so every compare is modulo 256 dfr periods. ``step`` is
-the output sample period in dfr_clk periods, also Q8.24. Each time a new
-sample enters the tap line of a running lane, the Farrow decides once:
+the output sample period in dfr_clk periods, also Q8.24. The Farrow decides on
+its tap line until every output time before t2 is taken:
 
 ::
 
    d2 = tau - (t2 << 24)                signed 32 bits
    if d2 < 0:
        d1  = tau - (t1 << 24)
-       k   = 0 if (t2 - t1) mod 256 in {0, 1}, 1 if 2..3, 2 if 4..7, 3 if 8 or more
-       mu  = 0 if d1 < 0, else m = d1 >> k, mu = 0xFFFF if m >= 2^24, else m[23:8]
+       g   = (t2 - t1) mod 256          gap in dfr periods, 0 taken as 256
+       m   = 0 if d1 < 0, 0xFFFFF if d1 >= 16 << 24, else d1[27:8]     Q4.16
+       mu  = m[15:0] if g = 1, else ((m * r) >> 20)[15:0]
+             with r = floor(2^20 / min(g, 16))
        tau = tau + step                 output one sample
+       decide again on the same taps
    else:
-       no output
+       the line is done, and the next sample may enter
 
 The compare, add and reload mux form the only loop in the lane, and they
 close in one cycle. A decision that outputs gives a one-cycle ``tick`` to the
-framer.
+framer. mu is formed in the cycle after its decision, from the registered
+``m`` and ``r`` by one 20 by 20 unsigned multiplier, one pipeline stage ahead
+of the Horner multipliers. The truncations of m, r and the product each take
+less than 2^-16 off d1 / g, so mu is below d1 / g by less than 3 x 2^-16 and
+the product never reaches 1. That is at most 1.4 x 10^-4 output samples in the
+widest gap that the design makes (below). A gap of one dfr period takes m
+itself, since its reciprocal does not fit 20 bits. d1 is negative only if a
+lane started with tau below its t1, which the start rule excludes. Gaps of 16
+dfr periods or more come only from dropped words, and their mu is d1 / 16,
+clamped.
 
-A post-decimation gap t2 - t1 that is wider than the step holds more than one
-output time, and the Farrow can give only one of them, so tau falls behind t1
-and the next outputs are taken at mu = 0. The path rule of the half-band keeps
-every gap at a change of path within the longer of the two
-paths' periods, and an entry is usable in a mode only if its step is at least
-that mode's period (Numerology table). A change of path therefore makes tau
-fall behind only where a gap at a rate step or a numerology switch is wider
-than the step (Half-band decimator).
+Samples from the half-band enter the tap line through a seven-entry input
+queue. A sample enters the line, from the queue or straight from the half-band
+when the queue is empty, in a cycle in which the line is done or the lane is
+not running. A running lane decides in every cycle in which its line is
+primed and not done, except the cycle after a decision that output. In that
+cycle the multipliers start on that decision's I, the coefficients of its Q
+are formed, and the Farrow compares the advanced tau with t2. If tau has then
+reached t2, the line is done in that same cycle and the next sample may enter,
+so an output costs no extra cycle. Otherwise the Farrow decides again one cycle
+later. A decision that does not output makes the line done in its own cycle,
+and the next sample may enter in it. Decisions also wait while the aligner's
+free space is under 48 (Overlap buffers). A line gives at most four outputs,
+the most that a usable entry puts in one gap (below). An entry whose step is
+shorter than its input spacing, which software must not use (Numerology
+table), therefore costs at most eight cycles a sample and never holds a lane
+on one line. Its tau falls behind t1, and its outputs are misplaced.
+
+A decision that outputs is therefore at least two cycles after the one before,
+as the shared multipliers require, and a sample that gives one output takes
+the two cycles that the lane's read cadence allows. Every further output time
+in the same gap costs two cycles, and the queue takes the samples that arrive
+meanwhile. A sample without an output costs one cycle, so the queue drains
+whenever an entry gives fewer outputs than samples. The lane reads no FIFO
+word while the queue holds two samples or more. Once the second sample is
+queued, the words already read still arrive: at most 5, because an input
+reaches the Farrow 11 cycles after its read enable and reads are two cycles
+apart. Seven entries therefore never overflow. In steady traffic every usable
+entry's step is at least its post-decimation spacing, so the queue holds at
+most one sample and the lane keeps one word every two cycles.
+
+A gap holds more than one output time only where it is wider than the step:
+at a rate step on entry 1 (a gap of 3 against a step of 2.6 dfr periods, two
+outputs) and at a numerology switch to a shorter step (a gap of 4 against 1.3
+in W from entry 0 or 3 to entry 2, and 8 against 2.6 in N from entry 3 to
+entry 1, up to four outputs; every other pair gives at most two) (Half-band
+decimator). At such a switch the Farrow falls behind the lane's read cadence
+by up to 16 cycles, and the lane stops reading for that long. The FIFO must
+then have room for 8 more words (Interface notes, FIFO headroom). After a
+backlog that filled the FIFO it has that room again once it has drained for
+130 ns in W and 170 ns in N.
 
 The step is held in dfr_clk periods of output time. This departs from the
 architecture plan (Rates and pipeline), which holds the ratio of input to
@@ -347,8 +388,9 @@ e   Mode W (640 Msps)  Mode N (320 Msps)  Farrow ratio (both modes)
 === ================== ================== ================================
 
 An entry can be used in a mode only if its step is at least the
-post-decimation spacing in that mode, because the Farrow never gives more
-than one output per input. Entry 2 fails this in mode N (1.302 < 2). The
+post-decimation spacing in that mode, because the Farrow has two cycles a
+sample and a sample with two outputs in steady traffic would take four. Entry
+2 fails this in mode N (1.302 < 2). The
 framer gives cp_first to symbol 0 of every slot and cp to symbols 1 to 13. A
 numerology whose longer CP falls on another symbol, or only in some slots,
 cannot be framed exactly. Software loads the CP values of the carrier in use.
@@ -357,11 +399,13 @@ Start and common grid
 ---------------------
 
 After ``rst_core_n``, or after a change of the lane-enable mask, every enabled
-lane restarts. Pipelines, tap lines and counters are cleared, and FIFO
-contents stay. The lanes take the entry named in CONTROL from the registers,
-and any numerology switch pending or in flight is dropped. A lane reads words
-until its tap line holds 4 samples (primed), then stops reading. Priming
-takes 19 inputs at dec 1, 22 at dec 2 and 28 at dec 4.
+lane restarts. Pipelines, tap lines, the Farrow's input queue and counters
+are cleared, and FIFO contents stay. The lanes take the entry named in CONTROL
+from the registers, and any numerology switch pending or in flight is dropped.
+A lane reads one word at a time until 4 words that give a post-decimation
+sample have been read, then stops reading, and its tap line holds those 4
+samples (primed). Priming takes 19 inputs at dec 1, 22 at dec 2 and 28 at
+dec 4.
 
 When every enabled lane is primed, the sequencer takes T0 as the latest t1
 among them, comparing signed 8-bit differences to the first enabled lane. It
@@ -419,14 +463,14 @@ egress.
 The free space of the half being written is 1024 - (write index - oldest
 needed). The oldest needed sample is the reader's position in that half (S_k
 while idle, the read pointer while streaming), or 0 while the reader is still
-in the other half. The lane reads the FIFO only while the free space is at
-least 48, so the buffer never overflows and backpressure moves to the FIFO.
-The threshold covers the samples in flight. Every FIFO word gives at most one
-output and words are read at most every other cycle. With a path of up to 92
-cycles from the read strobe to the write index, 48 covers the 46 words read
-before, the word being read and one sample by which the registered compare can
-be stale. The lane's path (FIFO read, decimator, about 10 Farrow cycles, pair
-register) is well inside 92 cycles.
+in the other half. The lane reads the FIFO, and the Farrow decides, only while
+the free space is at least 48, so the buffer never overflows and backpressure
+moves to the Farrow's input queue and the FIFO. Because a FIFO word can give up
+to four outputs at a numerology switch (Farrow resampler), the threshold
+covers the outputs already decided instead of the words read. Decisions are at
+least two cycles apart, so at most 6 are in the Farrow's 12 cycles, one more
+can follow while the registered compare is stale, and one sample waits in the
+pair register. 48 covers these 8 with a wide margin.
 
 A reader idle at S_k holds the writer to S_k + 976, and its window starts at
 S_k + cp_k - off_k. Any cp up to 512 leaves 464 samples of margin. A cp above
@@ -500,13 +544,14 @@ The requirement asks for timing continuous to 1/64 sample across a mode switch
 under traffic. The error budget of each output position, in samples of the
 output rate, is:
 
-* mu truncation, less than 2^-16 of a post-decimation period, which is at most
-  one output period
+* mu, within 3 x 2^-16 of the gap (Farrow resampler), which is at most one
+  output period in steady traffic and 3.1 output periods in the widest gap at a
+  numerology switch, so at most 1.4 x 10^-4 output samples
 * step rounding, at most 2^-25 dfr periods per output. Over the 40,000-cycle
   run (28.4 us in W, about 13,940 outputs at 491.52 Msps) this adds up to
   4.2 x 10^-4 dfr periods, 3.2 x 10^-4 output samples
-* no term at the switch itself, except for the one output in a gap of 3 dfr
-  periods at a step from 640 to 320 Msps (Half-band decimator)
+* no term at a switch or a rate step, since every output time in a gap is
+  decided on the taps around it (Farrow resampler)
 
 Both are far below 1/64 (0.0156). The interpolation error of the kernel on the
 test signal comes on top and depends on its frequency. The mode-switch and
@@ -676,9 +721,10 @@ entry 1. On the first design, which took the path from the newest input,
 mode_switch and numerology failed at 0.060 output samples (3.85 of the limit).
 On the design before the common centre, decimation_switch failed at 1.37
 output samples on entry 0, where the dec 4 path left a gap of 12 or 13 dfr
-periods, and at 0.028 on entry 1. The requirement of timing continuous to 1/64
-sample across a mode switch is met in these runs, apart from the transient
-outputs that the tone check leaves out (Half-band decimator).
+periods, and at 0.028 on entry 1. The tone check leaves out the value
+transients, and the time of every output, transients included, is checked
+through a probe on each lane's Farrow against the analytic grid (Half-band
+decimator).
 
 ``clk_core_out`` leaves the east edge from a sink of the core tree, through
 its own port buffer, so that the FFT engine runs on the edges that launch and
@@ -786,8 +832,8 @@ Path                                   Latency
 FIFO write to word visible to the lane two to three core cycles (Gray pointer)
 FIFO read enable to data               1 core cycle
 Decimator                              9 core cycles on all three paths
-Farrow decision to output              11 core cycles (three per Horner step)
-FIFO read to aligner write index       at most 92 core cycles (credit threshold)
+Farrow decision to output              12 core cycles (mu, then three per Horner step)
+FIFO read to Farrow input              11 core cycles, more while the queue holds samples
 SRAM read to bank-select register      1 core cycle
 Window start decision to port          at most 4 core cycles
 Timing-advance pins to offset register at most 2 core cycles
