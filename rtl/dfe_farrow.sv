@@ -10,6 +10,8 @@ module dfe_farrow (
   input  logic               run,
   input  logic               tau_load,
   input  logic        [31:0] tau_value,
+  input  logic               room,          // aligner free space at least 48
+  output logic               busy,          // input queue holds two samples or more
   output logic               primed,
   output logic         [7:0] base_time,
   output logic               tick,
@@ -18,10 +20,64 @@ module dfe_farrow (
   output logic signed [15:0] out_q
 );
 
-  // Schedule, in cycles after the decision that ticks: coefficients of I in 0 and of Q in 1, then
-  // each Horner step takes three cycles (multiplier stages 1 and 2, add), I one cycle ahead of Q.
-  // out_i is loaded in 9 and out_q in 10, so out_valid is high 11 cycles after tick.
-  localparam int LAST = 10;
+  // Schedule, in cycles after the decision that ticks: mu in 1, coefficients of I in 1 and of Q in
+  // 2, then each Horner step takes three cycles (multiplier stages 1 and 2, add), I one cycle ahead
+  // of Q. out_i is loaded in 10 and out_q in 11, so out_valid is high 12 cycles after tick.
+  localparam int LAST = 11;
+  localparam int DEPTH = 7;
+
+  // INPUT QUEUE
+
+  logic signed [23:0] queue_i [DEPTH];
+  logic signed [23:0] queue_q [DEPTH];
+  logic         [7:0] queue_time [DEPTH];
+  logic         [2:0] queue_count;
+  logic         [2:0] write_index;
+  logic               queue_empty;
+  logic               head_valid;
+  logic signed [23:0] head_i;
+  logic signed [23:0] head_q;
+  logic         [7:0] head_time;
+  logic               enter;         // the head sample moves into the tap line
+  logic               push;
+  logic               pop;
+
+  always_comb begin
+    queue_empty = (queue_count == 3'd0);
+    head_valid = in_valid | !queue_empty;
+    head_i = queue_empty ? in_i : queue_i[0];
+    head_q = queue_empty ? in_q : queue_q[0];
+    head_time = queue_empty ? in_time[7:0] : queue_time[0];
+    busy = (queue_count >= 3'd2);
+  end
+
+  always_comb begin
+    pop = enter & !queue_empty;
+    push = in_valid & !(enter & queue_empty);
+    write_index = queue_count - 3'(pop);
+  end
+
+  always_ff @(posedge clk) begin
+    for (int k = 0; k < DEPTH; k++) begin
+      if (push && write_index == 3'(k)) begin
+        queue_i[k] <= in_i;
+        queue_q[k] <= in_q;
+        queue_time[k] <= in_time[7:0];
+      end else if (pop && k < DEPTH - 1) begin
+        queue_i[k] <= queue_i[k+1];
+        queue_q[k] <= queue_q[k+1];
+        queue_time[k] <= queue_time[k+1];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      queue_count <= '0;
+    end else begin
+      queue_count <= queue_count + 3'(push) - 3'(pop);
+    end
+  end
 
   // TAP LINE
 
@@ -29,14 +85,12 @@ module dfe_farrow (
   logic signed [23:0] line_q [4];
   logic         [7:0] line_time [4];
   logic         [2:0] fill;
-  logic               pending;     // a sample has entered and waits for its decision
-  logic               decide;
 
   always_ff @(posedge clk) begin
-    if (in_valid) begin
-      line_i[3] <= in_i;
-      line_q[3] <= in_q;
-      line_time[3] <= in_time[7:0];
+    if (enter) begin
+      line_i[3] <= head_i;
+      line_q[3] <= head_q;
+      line_time[3] <= head_time;
       for (int k = 0; k < 3; k++) begin
         line_i[k] <= line_i[k+1];
         line_q[k] <= line_q[k+1];
@@ -48,26 +102,28 @@ module dfe_farrow (
   always_ff @(posedge clk) begin
     if (rst) begin
       fill <= '0;
-      pending <= 1'b0;
-    end else begin
-      if (in_valid && !fill[2]) begin
-        fill <= fill + 3'd1;
-      end
-      pending <= in_valid | (pending & ~decide);
+    end else if (enter && !fill[2]) begin
+      fill <= fill + 3'd1;
     end
   end
 
-  // The line must not move between the decision and the coefficients of Q in the next cycle.
-  always_comb begin
-    primed = fill[2];
-    base_time = line_time[1];
-    decide = pending & run & primed & ~tau_load & ~in_valid;
-  end
-
   // DECISION LOOP
+  // The line is open while it may hold output times not yet decided. A decision that outputs is
+  // followed by a cycle for the coefficients of Q, in which the advanced tau is compared with t2;
+  // the line closes there if tau has reached t2, so that the next sample can enter at once. A
+  // decision that does not output closes the line in its own cycle. A line gives at most four
+  // outputs, the most that a usable entry puts in one gap, so a step below the input spacing
+  // cannot hold the lane on one line.
 
   logic [31:0] tau;
   logic  [7:0] past_centre;   // integer part of tau - t2
+  logic        reached;       // tau at or past t2
+  logic        running;
+  logic        line_open;
+  logic        decide;
+  logic        line_done;
+  logic  [1:0] line_outputs;  // outputs on this line, 0 after four
+  logic [LAST:1] slot;        // tick was this many cycles ago
 
   dfe_phase_accumulator u_phase (
     .clk,
@@ -80,48 +136,34 @@ module dfe_farrow (
   );
 
   always_comb begin
+    primed = fill[2];
+    base_time = line_time[1];
+    running = run & primed;
     past_centre = tau[31:24] - line_time[2];
-    tick = decide & past_centre[7];
+    reached = !past_centre[7];
+    decide = line_open & running & room & !tau_load & !slot[1];
+    tick = decide & !reached;
+    line_done = !line_open | (decide & reached) | (slot[1] & (reached | (line_outputs == 2'd0)));
+    enter = head_valid & (!running | line_done);
   end
 
-  // MU
-
-  logic  [7:0] span;
-  logic  [1:0] shift;
-  logic  [7:0] lead;          // integer part of tau - t1
-  logic [30:0] scaled;
-  logic [15:0] mu;
-
-  always_comb begin
-    span = line_time[2] - line_time[1];
-    if (span[7:3] != 5'd0) begin
-      shift = 2'd3;
-    end else if (span[2]) begin
-      shift = 2'd2;
-    end else if (span[1]) begin
-      shift = 2'd1;
-    end else begin
-      shift = 2'd0;
-    end
-    lead = tau[31:24] - line_time[1];
-    scaled = {lead[6:0], tau[23:0]} >> shift;
-    if (lead[7]) begin
-      mu = '0;
-    end else if (scaled[30:24] != 7'd0) begin
-      mu = 16'hffff;
-    end else begin
-      mu = scaled[23:8];
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      line_open <= 1'b0;
+    end else if (enter) begin
+      line_open <= 1'b1;
+    end else if (line_done) begin
+      line_open <= 1'b0;
     end
   end
 
-  // Each Horner step holds mu for its I and Q cycles. A later decision can follow after 2 cycles,
-  // so each hold register is loaded from a one-cycle copy of the one before.
-  logic [15:0] mu_first;
-  logic [15:0] mu_first_copy;
-  logic [15:0] mu_second;
-  logic [15:0] mu_second_copy;
-  logic [15:0] mu_third;
-  logic [LAST:1] slot;        // tick was this many cycles ago
+  always_ff @(posedge clk) begin
+    if (rst | enter) begin
+      line_outputs <= '0;
+    end else if (tick) begin
+      line_outputs <= line_outputs + 2'd1;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -131,16 +173,91 @@ module dfe_farrow (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (decide) begin
-      mu_first <= mu;
+  // MU
+  // mu = d1 / (t2 - t1) by a reciprocal rounded down, so that the product never reaches 1. A gap of
+  // one period needs no product, and its reciprocal would not fit 20 bits.
+
+  logic  [7:0] span;
+  logic  [7:0] lead;          // integer part of tau - t1
+  logic [19:0] distance;      // d1 in Q4.16
+  logic [19:0] reciprocal;    // 2^20 / span in Q0.20
+  logic [19:0] distance_held;
+  logic [19:0] reciprocal_held;
+  logic        unit_span_held;   // a gap of one dfr period takes d1 as mu
+  logic        unit_span_late;
+  logic [15:0] distance_late;    // beside the product register
+  logic [41:0] scaled;
+  logic [15:0] mu_first;
+
+  always_comb begin
+    span = line_time[2] - line_time[1];
+    lead = tau[31:24] - line_time[1];
+    case (span)
+      8'd1: reciprocal = 20'hfffff;
+      8'd2: reciprocal = 20'h80000;
+      8'd3: reciprocal = 20'h55555;
+      8'd4: reciprocal = 20'h40000;
+      8'd5: reciprocal = 20'h33333;
+      8'd6: reciprocal = 20'h2aaaa;
+      8'd7: reciprocal = 20'h24924;
+      8'd8: reciprocal = 20'h20000;
+      8'd9: reciprocal = 20'h1c71c;
+      8'd10: reciprocal = 20'h19999;
+      8'd11: reciprocal = 20'h1745d;
+      8'd12: reciprocal = 20'h15555;
+      8'd13: reciprocal = 20'h13b13;
+      8'd14: reciprocal = 20'h12492;
+      8'd15: reciprocal = 20'h11111;
+      default: reciprocal = 20'h10000;
+    endcase
+    if (lead[7]) begin
+      distance = '0;
+    end else if (lead[6:4] != 3'd0) begin
+      distance = 20'hfffff;
+    end else begin
+      distance = {lead[3:0], tau[23:8]};
     end
+  end
+
+  always_ff @(posedge clk) begin
+    if (tick) begin
+      distance_held <= distance;
+      reciprocal_held <= reciprocal;
+      unit_span_held <= (span == 8'd1);
+    end
+  end
+
+  dfe_multiplier #(.A_WIDTH(21), .B_WIDTH(21), .STAGES(1)) u_multiplier_mu (
+    .clk,
+    .a({1'b0, distance_held}),
+    .b({1'b0, reciprocal_held}),
+    .product(scaled)
+  );
+
+  // The direct mu of a unit gap is delayed like the product, so that both hold for I and Q.
+  always_ff @(posedge clk) begin
+    unit_span_late <= unit_span_held;
+    distance_late <= distance_held[15:0];
+  end
+
+  // Each Horner step holds mu for its I and Q cycles. A later decision can follow after 2 cycles,
+  // so each hold register is loaded from a one-cycle copy of the one before.
+  logic [15:0] mu_first_copy;
+  logic [15:0] mu_second;
+  logic [15:0] mu_second_copy;
+  logic [15:0] mu_third;
+
+  always_comb begin
+    mu_first = unit_span_late ? distance_late : scaled[35:20];
+  end
+
+  always_ff @(posedge clk) begin
     mu_first_copy <= mu_first;
-    if (slot[3]) begin
+    if (slot[4]) begin
       mu_second <= mu_first_copy;
     end
     mu_second_copy <= mu_second;
-    if (slot[6]) begin
+    if (slot[7]) begin
       mu_third <= mu_second_copy;
     end
   end
@@ -151,6 +268,10 @@ module dfe_farrow (
   logic signed [23:0] p1;
   logic signed [23:0] p2;
   logic signed [23:0] p3;
+  logic signed [26:0] coefficient_3_early;
+  logic signed [27:0] coefficient_2_early;
+  logic signed [24:0] coefficient_1_early;
+  logic signed [23:0] centre_early;
   logic signed [26:0] coefficient_3;
   logic signed [27:0] coefficient_2;
   logic signed [24:0] coefficient_1;
@@ -164,11 +285,16 @@ module dfe_farrow (
     p3 = slot[1] ? line_q[3] : line_i[3];
   end
 
+  // One stage more waits for mu
   always_ff @(posedge clk) begin
-    coefficient_3 <= 27'(p3) - 27'(p0) + 27'(p1) + (27'(p1) <<< 1) - 27'(p2) - (27'(p2) <<< 1);
-    coefficient_2 <= (28'(p0) <<< 1) - 28'(p3) - 28'(p1) - (28'(p1) <<< 2) + (28'(p2) <<< 2);
-    coefficient_1 <= 25'(p2) - 25'(p0);
-    centre <= p1;
+    coefficient_3_early <= 27'(p3) - 27'(p0) + 27'(p1) + (27'(p1) <<< 1) - 27'(p2) - (27'(p2) <<< 1);
+    coefficient_2_early <= (28'(p0) <<< 1) - 28'(p3) - 28'(p1) - (28'(p1) <<< 2) + (28'(p2) <<< 2);
+    coefficient_1_early <= 25'(p2) - 25'(p0);
+    centre_early <= p1;
+    coefficient_3 <= coefficient_3_early;
+    coefficient_2 <= coefficient_2_early;
+    coefficient_1 <= coefficient_1_early;
+    centre <= centre_early;
   end
 
   // Coefficients wait for their Horner step: c2 two cycles, c1 five and c0 (twice the centre) eight.

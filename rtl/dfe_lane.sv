@@ -71,6 +71,7 @@ module dfe_lane (
   logic        read_request;
   logic [63:0] fifo_word;
   logic        free_ok;
+  logic        farrow_busy;
 
   dfe_ingress_fifo u_fifo (
     .write_clock    (dfr_clock),
@@ -90,7 +91,8 @@ module dfe_lane (
   // READ CADENCE
   // Priming keeps one word in flight at most, so the lane stops on exactly the
   // fourth word that produces a sample. No word is read during a restart, because
-  // the restart clears read_done and the word would be lost.
+  // the restart clears read_done and the word would be lost. No word is read while
+  // the Farrow's input queue holds two samples, so the words in flight always fit it.
   logic       read_done;
   logic       word_valid;
   logic [2:0] produced_count;
@@ -98,7 +100,7 @@ module dfe_lane (
   logic       priming_open;
 
   assign priming_open = !run & (produced_count != 3'd4) & !read_done & !word_valid;
-  assign read_request = free_ok & !read_done & !restart & (run | priming_open);
+  assign read_request = free_ok & !farrow_busy & !read_done & !restart & (run | priming_open);
 
   always_ff @(posedge datapath_clock) begin
     if (restart) begin
@@ -229,6 +231,8 @@ module dfe_lane (
     .run      (run),
     .tau_load (tau_load),
     .tau_value({start_time, 24'd0}),
+    .room     (free_ok),
+    .busy     (farrow_busy),
     .primed   (primed),
     .base_time(base_time),
     .tick     (tick),
