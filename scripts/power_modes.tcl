@@ -189,10 +189,8 @@ power_figures
 close_report
 
 # WORKLOAD
-# The activity of the workload run in mode W is given to every pin of the net of the
-# same name. Clock pins keep the timer's clock, so that mode N runs its own periods.
-# Mode N has no workload run of its own, so its data activity is the mode W run's
-# toggles per core cycle: each density is scaled by the ratio of the core periods.
+# The activity of the mode's own workload run is given to every pin of the net of the
+# same name. Clock pins keep the timer's clock.
 set stream [open $saif]
 set scope {}
 set duration ""
@@ -222,14 +220,24 @@ if {$duration eq "" || $duration <= 0 || $timescale eq ""} { fail "no duration o
 if {![dict size $saif_nets]} { fail "no net under marshfield_dfe_tb/dut in $saif" }
 set span_ns [expr {$duration * $timescale}]
 
-set pll_a_period [get_property [get_clocks pll_a] period]
-set core_period [get_property [get_clocks core_clk] period]
-if {![dict exists $saif_nets clk_pll_a]} { fail "no clk_pll_a in $saif" }
-set run_period [expr {2.0 * $span_ns / [lindex [dict get $saif_nets clk_pll_a] 1]}]
-if {abs($run_period - $pll_a_period) > 0.01 * $pll_a_period} {
-    fail "the activity run has clk_pll_a at $run_period ns, the constraints at $pll_a_period ns"
+# The run must be one of this mode: its PLL and its core clock at the periods of the
+# constraints, core_clk seen at clk_core_out.
+proc run_period {port} {
+    if {![dict exists $::saif_nets $port]} { fail "no $port in $::saif" }
+    set toggles [lindex [dict get $::saif_nets $port] 1]
+    if {!$toggles} { fail "$port never toggles in $::saif" }
+    return [expr {2.0 * $::span_ns / $toggles}]
 }
-set scale [expr {$pll_a_period / $core_period}]
+set pll [dict get {w pll_a n pll_b} $mode]
+set periods {}
+foreach {port clock} [list clk_$pll $pll clk_core_out core_clk] {
+    set constrained [get_property [get_clocks $clock] period]
+    set measured [run_period $port]
+    if {abs($measured - $constrained) > 0.01 * $constrained} {
+        fail "the activity run has $port at $measured ns, $clock of mode $mode is $constrained ns"
+    }
+    lappend periods [format "%s %.3f ns (%s %.3f ns)" $port $measured $clock $constrained]
+}
 
 # Without the design-wide setting the timer carries clock activity through the clock
 # gates and the mux as if they were logic, and with it the setting hides every pin
@@ -247,7 +255,7 @@ dict for {pin value} $constant {
 set matched 0
 dict for {name activity} $saif_nets {
     lassign $activity t1 toggles
-    set density [expr {$scale * $toggles / $span_ns}]
+    set density [expr {$toggles / $span_ns}]
     set duty [expr {double($t1) / $duration}]
     set pattern [string map {[ \\[ ] \\] * \\* ? \\?} $name]
     set net [get_nets -quiet $pattern]
@@ -280,8 +288,7 @@ say [format "NOTE activity of %s over %.1f ns, %d of %d nets found in the netlis
 say [format "NOTE %d of %d pins annotated (%.1f%%), clock pins from the constraints of mode %s" \
     $annotated $pins $annotated_pct $mode]
 say "NOTE the run is zero-delay, so glitches are not counted"
-say [format "NOTE data densities of the mode W run scaled by %.4f (pll_a %.3f ns over core_clk %.3f ns)" \
-    $scale $pll_a_period $core_period]
+say "NOTE the run's clocks: [join $periods {, }]"
 if {$mode eq "n"} { say "NOTE clk_pll_a is held low, PLL A stopped" }
 if {$matched_pct < 99.0 || $annotated_pct < 95.0} {
     fail "the activity covers too little of the netlist, [format %.1f $matched_pct]% of nets found and [format %.1f $annotated_pct]% of pins annotated"
