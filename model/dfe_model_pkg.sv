@@ -316,38 +316,42 @@ package dfe_model_pkg;
       return taps >= 4;
     endfunction
 
-    // One Farrow decision on the current tap line.
-    function void decide();
+    // Reciprocal of a post-decimation gap in Q0.20, rounded down. A gap of 0 modulo 256 is taken
+    // as 256, so it shares the reciprocal of every gap of 16 or more.
+    function automatic longint reciprocal(bit [7:0] gap);
+      int g;
+      g = (gap == 0 || gap > 16) ? 16 : int'(gap);
+      return (longint'(1) << 20) / longint'(g);
+    endfunction
+
+    // One Farrow decision on the current tap line; returns 1 when it gives an output.
+    function bit decide();
       int d2;
       int d1;
       bit [7:0] gap;
-      int k;
       int mu;
-      bit [31:0] m;
+      bit [31:0] distance;
+      longint m;
+      longint product;
       dfe_sample_t sample;
       dfe_entry_t entry;
       d2 = int'(tau - {p_t[2][7:0], 24'h0});
       if (d2 >= 0)
-        return;
+        return 0;
       d1 = int'(tau - {p_t[1][7:0], 24'h0});
       gap = p_t[2][7:0] - p_t[1][7:0];
-      if (gap <= 1)
-        k = 0;
-      else if (gap <= 3)
-        k = 1;
-      else if (gap <= 7)
-        k = 2;
-      else
-        k = 3;
+      distance = 32'(d1);
       if (d1 < 0)
-        mu = 0;
-      else begin
-        m = 32'(d1) >> k;
-        if (m >= 32'h0100_0000)
-          mu = 32'hFFFF;
-        else
-          mu = int'(m[23:8]);
-      end
+        m = 0;
+      else if (d1 >= (16 <<< 24))
+        m = 64'hFFFFF;
+      else
+        m = longint'(distance[27:8]);
+      product = m * reciprocal(gap);
+      if (gap == 1)
+        mu = int'(m) & 32'hFFFF;
+      else
+        mu = int'(product >> 20) & 32'hFFFF;
       sample.i = dfe_farrow_eval(p_i[0], p_i[1], p_i[2], p_i[3], mu);
       sample.q = dfe_farrow_eval(p_q[0], p_q[1], p_q[2], p_q[3], mu);
       sample.tau = tau;
@@ -368,6 +372,14 @@ package dfe_model_pkg;
         if (dec_lag == 0)
           dec_slot = slot;
       end
+      return 1;
+    endfunction
+
+    // Decisions on one tap line until every output time before t2 is taken, at most four.
+    function void decide_line();
+      for (int k = 0; k < 4; k++)
+        if (!decide())
+          break;
     endfunction
 
     // One FIFO word read by the lane.
@@ -407,7 +419,7 @@ package dfe_model_pkg;
       if (taps < 4)
         taps++;
       if (running)
-        decide();
+        decide_line();
     endfunction
   endclass
 
@@ -497,7 +509,7 @@ package dfe_model_pkg;
         lane[s].step = lane[s].entry_of(0).step;
         lane[s].running = 1;
         if (start_decision)
-          lane[s].decide();
+          lane[s].decide_line();
         while (position[s] < words[s].size()) begin
           lane[s].push_word(words[s][position[s]]);
           position[s]++;

@@ -54,6 +54,7 @@ package dfe_scoreboard_pkg;
     int         epoch_checked_windows;
     int         epoch_checked_samples;
     int         epoch_mixed_samples;
+    int         epoch_tone_samples;
     real        epoch_worst_phase;
     int         dirty_margin;
     int         errors;
@@ -208,6 +209,7 @@ package dfe_scoreboard_pkg;
       epoch_checked_windows = 0;
       epoch_checked_samples = 0;
       epoch_mixed_samples = 0;
+      epoch_tone_samples = 0;
       epoch_worst_phase = 0.0;
 
       for (int s = 0; s < 4; s++) begin
@@ -308,7 +310,7 @@ package dfe_scoreboard_pkg;
         for (int s = 0; s < 4; s++) begin
           if (bad[s] == 0)
             continue;
-          for (int trial = 1; trial <= 8 && bad[s] != 0; trial++) begin
+          for (int trial = 1; trial <= 12 && bad[s] != 0; trial++) begin
             lag[s] = trial;
             model.dec_lag = lag;
             model.run();
@@ -382,6 +384,7 @@ package dfe_scoreboard_pkg;
               end
               expected_phase = 2.0 * PI * TONE_FREQ * (real'(sample.tau) / 16777216.0) + 1.1 * real'(s);
               seen_phase = $atan2(real'(obs_q[s][win_first[s][w] + i]), real'(obs_i[s][win_first[s][w] + i]));
+              epoch_tone_samples++;
               error = wrap_phase(seen_phase - expected_phase);
               if (error < 0.0)
                 error = -error;
@@ -400,9 +403,13 @@ package dfe_scoreboard_pkg;
       note($sformatf("epoch %0d: %0d windows and %0d samples compared over %0d lanes, %0d words in lane %0d, T0 %0d, %s",
                      epoch_number, epoch_checked_windows, epoch_checked_samples, $countones(epoch_mask),
                      epoch_words[reference], reference, model.t0, ending));
-      if (epoch_tone)
-        note($sformatf("epoch %0d: worst timing error %0.4f of the 1/64-sample limit, %0d transient samples left out of the tone check",
-                       epoch_number, epoch_worst_phase, epoch_mixed_samples));
+      // Unequal taps move the value through the kernel, not the output time, which the Farrow probe checks
+      if (epoch_tone) begin
+        note($sformatf("epoch %0d: worst timing error %0.4f of the 1/64-sample limit over %0d outputs of the tone check",
+                       epoch_number, epoch_worst_phase, epoch_tone_samples));
+        note($sformatf("epoch %0d: %0d window outputs left out of the tone check, all for unequally spaced Farrow taps, where the cubic kernel makes a value error",
+                       epoch_number, epoch_mixed_samples));
+      end
     endfunction
 
     // A window of a cut epoch is compared only where the model output depends on words well before the cut.

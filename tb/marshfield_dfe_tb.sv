@@ -448,6 +448,7 @@ module marshfield_dfe_tb;
   ready_t   ready_policy [4] = '{READY_HIGH, READY_HIGH, READY_HIGH, READY_HIGH};
   int       ready_percent [4] = '{100, 100, 100, 100};
   bit       ready_hold = 1'b0;
+  bit [3:0] ready_held = '0;               // per lane, raised again by the probe bench of the switch pairs
   bit       valid_seen [4];
   bit [3:0] lane_expected = 4'hF;
   bit       ta_pending = 1'b0;
@@ -473,7 +474,7 @@ module marshfield_dfe_tb;
         READY_AFTER_VALID: ready = valid_seen[s] && ((random_next() % 100) < ready_percent[s]);
         default:           ready = 1'b1;
       endcase
-      if (ready_hold)
+      if (ready_hold || ready_held[s])
         ready = 1'b0;
       fft_ready[s] = ready;
       valid_seen[s] = fft_valid[s] === 1'b1;
@@ -802,22 +803,40 @@ module marshfield_dfe_tb;
 
   // TESTS
 
+  // +mode=n runs it in mode N from reset, with PLL A stopped once STATUS shows the mode. Entry 2 cannot be
+  // used in N, so the second numerology keeps 245.76 Msps with the frame of the W run's entry 2.
   task automatic test_workload();
     real from_ns;
     real to_ns;
     bit [31:0] data;
+    string mode_text;
+    if (!$value$plusargs("mode=%s", mode_text))
+      mode_text = "w";
+    if (mode_text != "w" && mode_text != "n")
+      fail($sformatf("workload: mode %s is neither w nor n", mode_text));
     watchdog_ns = 30000.0;
     release_resets();
-    start_epoch(entry_245(4, 20, 24), 4'hF, 1'b1, 1'b1);
-    program_entry(2, entry_491(5, 20, 26));
-    traffic_set(TRAFFIC_HALF);
-    wait_status(32'h1, 32'h1, 20000.0, "mode W");
-    traffic_set(TRAFFIC_FULL);
+    if (mode_text == "n") begin
+      start_epoch(entry_245(4, 20, 24), 4'hF, 1'b0, 1'b1);
+      program_entry(2, entry_245(5, 20, 26));
+      traffic_set(TRAFFIC_HALF);
+      wait_status(32'h1, 32'h0, 20000.0, "mode N");
+      pll_a_run = 1'b0;
+      wait_status(32'hF00, 32'hF00, 2000.0, "every lane spaced 2");
+      core_expect_ps = pll_b_ps;
+    end else begin
+      start_epoch(entry_245(4, 20, 24), 4'hF, 1'b1, 1'b1);
+      program_entry(2, entry_491(5, 20, 26));
+      traffic_set(TRAFFIC_HALF);
+      wait_status(32'h1, 32'h1, 20000.0, "mode W");
+      traffic_set(TRAFFIC_FULL);
+    end
     request_numerology(2);
     wait_status(32'h70, 32'h20, 20000.0, "numerology 2 in the readers");
     from_ns = $realtime;
     #4000;
     to_ns = $realtime;
+    core_expect_ps = 0;
     drain(400);
     epoch_end();
     expect_no_drops("the workload");
@@ -849,6 +868,9 @@ module marshfield_dfe_tb;
     watchdog_ns = $realtime + 30000.0;
     release_resets();
     entry = make_entry(32'h0100_0000, 0, 0, 6, 16, 16);
+    // A step shorter than the input spacing loads the Farrow's input queue, for the queue case
+    if ($value$plusargs("throughput_step=%h", entry.step))
+      note($sformatf("throughput with a step of %08h", entry.step));
     core_ns = mode_w ? 0.001 * pll_a_ps : 0.001 * pll_b_ps;
 
     if (mode_w) begin
@@ -859,28 +881,30 @@ module marshfield_dfe_tb;
       epoch_end();
     end
 
-    // Fill every FIFO with 64 words while the lanes are off, then hold clk_dfr so no gap enters the stamps
+    // Fill every FIFO with 32 words while the lanes are off, then hold clk_dfr so no gap enters the stamps.
+    // The deframer then runs just below the lane's capacity. The FIFOs fill while the lanes prime and
+    // drain slowly afterwards, and never drop a word: a gap would give one output for each output time
+    // in it, not one for each word.
     control_write(4'h0, mode_w, 0);
     program_entry(0, entry);
-    dfr_ps = mode_w ? 1400 : 2700;
+    dfr_ps = mode_w ? 1422 : 2716;
     data_kind = DATA_INDEX;
     for (int s = 0; s < LANES; s++) begin
       lane_index[s] = 0;
       budget_used[s] = 0;
     end
-    word_budget = 64;
+    word_budget = 32;
     epoch_begin(entry, 4'hF, 1'b0);
     record_words = 1'b0;
     traffic_set(TRAFFIC_FULL);
-    repeat (70)
+    do
       @(posedge clk_dfr);
-    traffic = TRAFFIC_OFF;
+    while (budget_used[0] < 32 || budget_used[LANES-1] < 32);
+    // The word for the next edge is set up at this falling edge, and the clock stops after it
     word_budget = -1;
     @(negedge clk_dfr);
     dfr_run = 1'b0;
     control_write(4'hF, mode_w, 0);
-    traffic_from = dfr_edge + 1;
-    traffic = TRAFFIC_FULL;
     dfr_run = 1'b1;
 
     cycles = mode_w ? 11000.0 : 10500.0;
@@ -916,8 +940,8 @@ module marshfield_dfe_tb;
           drops_last = base;
         end
       end
-      if (drops_last - drops_first > 120)
-        fail($sformatf("throughput lane %0d: %0d drops, too many for the step 1.0 method", s, drops_last - drops_first));
+      if (drops_last != drops_first)
+        fail($sformatf("throughput lane %0d: %0d drops, where the step 1.0 method needs none", s, drops_last - drops_first));
 
       // Measure from the second window to the last that is at least the span away
       first_window = 1;
@@ -939,8 +963,9 @@ module marshfield_dfe_tb;
                      (board.win_time[s][last_window] - board.win_time[s][first_window]) / core_ns,
                      real'(start_b - start_a) / ((board.win_time[s][last_window] - board.win_time[s][first_window]) / core_ns),
                      drops_last - drops_first));
-      if (drops_last == drops_first && mode_w)
-        fail($sformatf("throughput lane %0d: no drop seen, so the FIFO was not shown full", s));
+      // A lane reads at most every other cycle, and only from a FIFO that holds a word
+      if (real'(start_b - start_a) / ((board.win_time[s][last_window] - board.win_time[s][first_window]) / core_ns) < 0.4995)
+        fail($sformatf("throughput lane %0d: fewer reads than one every other cycle, so the FIFO ran empty", s));
       total = total + rate;
     end
     $display("FIGURE throughput_%s_gsps %0.4f", mode_w ? "w" : "n", total);
@@ -1881,8 +1906,15 @@ module marshfield_dfe_tb;
   // a short frame whose symbol 0 has cp_first 16, so that window 0 of the new slot starts at the edge of the
   // CP guard. The switch happens once, from a clean start on the old entry. This run is not in the list of
   // sign-off runs; make numerology-pairs runs it on the RTL with a view of each lane's Farrow.
+  // With +backlog=N the old entry has 64-sample symbols, so that its slot is longer than the 976 samples by
+  // which the writer can lead a stalled reader. fft_ready is then held low in every lane from
+  // backlog_lead + 976 outputs before the end of the old slot (+backlog_lead=N, 40 unless given), the
+  // writer stops short of the slot end and the FIFOs fill. The probe bench raises each lane's ready at N
+  // words in its FIFO, so the slot-ending decision falls while the lanes drain that backlog at the
+  // deframer's own rate.
   localparam int PROBE_CP_FIRST = 16;
   int probe_cp = 18;
+  int backlog_lead = 40;
 
   function automatic dfe_entry_t probe_entry(input int e, input int fft_log2);
     dfe_entry_t entry;
@@ -1911,6 +1943,9 @@ module marshfield_dfe_tb;
     int         count;
     int         window_start;
     int         new_mixed [4];
+    int         backlog;
+    int         hold_index;
+    int         taken_index;
     if (!$value$plusargs("mode=%s", mode_text) || !$value$plusargs("from=%d", from_entry) ||
         !$value$plusargs("to=%d", to_entry)) begin
       fail("switch_pair needs +mode=w|n, +from=E and +to=E");
@@ -1921,12 +1956,15 @@ module marshfield_dfe_tb;
     void'($value$plusargs("cp=%d", probe_cp));
     // A shorter dfr_clk period keeps the lane reading every other cycle, as after a FIFO backlog
     void'($value$plusargs("dfr_ps=%d", dfr_ps));
+    if (!$value$plusargs("backlog=%d", backlog))
+      backlog = 0;
+    void'($value$plusargs("backlog_lead=%d", backlog_lead));
     mode_w = (mode_text == "w");
     if (!mode_w && mode_text != "n")
       fail($sformatf("switch_pair: mode %s is neither w nor n", mode_text));
     if (from_entry == to_entry || from_entry < 0 || from_entry > 3 || to_entry < 0 || to_entry > 3)
       fail($sformatf("switch_pair: entries %0d and %0d are not two reset-table entries", from_entry, to_entry));
-    old_entry = probe_entry(from_entry, 4);
+    old_entry = probe_entry(from_entry, (backlog > 0) ? 6 : 4);
     new_entry = probe_entry(to_entry, 5);
     if (real'(old_entry.step) / 16777216.0 < path_period(old_entry, !mode_w) ||
         real'(new_entry.step) / 16777216.0 < path_period(new_entry, !mode_w))
@@ -1955,9 +1993,31 @@ module marshfield_dfe_tb;
     program_entry(to_entry, new_entry);
     traffic_set(mode_w ? TRAFFIC_FULL : TRAFFIC_HALF);
     limit = core_edge + 40000;
-    while (board.win_first[0].size() < 2 && core_edge < limit)
+    while (board.win_first[0].size() < ((backlog > 0) ? 1 : 2) && core_edge < limit)
       wait_core_edges(16);
     request_numerology(to_entry);
+
+    // FIFO backlog at the slot end
+    if (backlog > 0) begin
+      hold_index = dfe_slot_length(old_entry) - 976 - backlog_lead;
+      taken_index = -1;
+      while (taken_index < hold_index && core_edge < limit) begin
+        @(posedge clk_core_out);
+        if (board.win_first[0].size() > 0)
+          taken_index = dfe_window_start(old_entry, board.win_first[0].size() - 1, 0) + board.obs_i[0].size() -
+                        board.win_first[0][board.win_first[0].size() - 1] - 1;
+      end
+      ready_held = 4'hF;
+      note($sformatf("switch_pair: fft_ready held low after lane 0 took output %0d of a %0d-output slot", taken_index,
+                     dfe_slot_length(old_entry)));
+      limit = core_edge + 40000;
+      while (ready_held != 4'h0 && core_edge < limit)
+        wait_core_edges(4);
+      if (ready_held != 4'h0) begin
+        fail($sformatf("switch_pair: fft_ready still held in lanes %b, no FIFO reached %0d words", ready_held, backlog));
+        ready_held = 4'h0;
+      end
+    end
     wait_status(32'h70, 32'(to_entry) << 4, 60000.0, $sformatf("numerology %0d in the readers", to_entry));
     limit = core_edge + 60000;
     while (board.win_first[0].size() < SLOT_SYMBOLS + 6 && core_edge < limit)
