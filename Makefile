@@ -32,7 +32,7 @@ $(NETLIST): tools/synth.tcl $(RTL) $(CONSTRAINTS) | build
 
 # LAYOUT STAGES
 floorplan: $(LAYOUT_DIR)/floorplan.odb
-$(LAYOUT_DIR)/floorplan.odb: flow/floorplan.tcl $(FLOW_COMMON) $(NETLIST) $(CONSTRAINTS)
+$(LAYOUT_DIR)/floorplan.odb: flow/floorplan.tcl $(FLOW_COMMON) $(NETLIST) $(CONSTRAINTS) signoff/release_1_0_pins.def
 	mkdir -p $(LAYOUT_DIR)
 	$(PNR_RUN) flow/floorplan.tcl > $(LAYOUT_DIR)/floorplan.log 2>&1 || (tail -20 $(LAYOUT_DIR)/floorplan.log; exit 1)
 
@@ -166,8 +166,10 @@ test:
 # The hand-off views first, since the whole sign-off run holds the committed ones to
 # them, then that run on the routed layout and GDS, then the project's own checks:
 # netlist simulations, clock trees, cell figures, random start states and power by
-# mode, the aligner's proof for the surviving mutant, the timed mode-switch run at SS and
-# FF (about 30 minutes side by side) and the numerology switch pairs on the RTL.
+# mode, the aligner's proof for the surviving mutant, the frozen check's refused case, the
+# timed mode-switch run at SS and FF (about 30 minutes side by side), and on the RTL the
+# numerology switch pairs (nominal, after a backlog, after held ready, short of headroom),
+# the Farrow output-time runs and their cases.
 # SIGNOFF_ARGS=--record renews runs/signoff.csv after a change that moves the main
 # figures.
 SIGNOFF_ARGS ?=
@@ -180,8 +182,10 @@ signoff: $(LAYOUT_DIR)/final.gds
 	$(MAKE) clock_check_summary cell_figures clock_check_cases
 	$(MAKE) start-state
 	$(MAKE) power-modes
-	$(MAKE) aligner-proof aligner-proof-case
-	$(MAKE) -k -j 3 mode-switch-timed mode-switch-timed-cases numerology-pairs numerology-pairs-backlog
+	$(MAKE) aligner-proof aligner-proof-case frozen-case
+	$(MAKE) -k -j 3 mode-switch-timed mode-switch-timed-cases numerology-pairs numerology-pairs-backlog \
+	    numerology-pairs-ready numerology-pairs-ready-case numerology-pairs-headroom farrow-time farrow-time-case \
+	    farrow-queue-case
 
 # The README's picture is the routed layout, shrunk (ImageMagick).
 readme-picture: $(LAYOUT_DIR)/final.png
@@ -198,3 +202,4 @@ include scripts/handoff.mk
 include scripts/start_state.mk
 include scripts/numerology_pairs.mk
 include scripts/formal.mk
+include scripts/frozen.mk

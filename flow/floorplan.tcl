@@ -141,43 +141,35 @@ tapcell -distance $tap_distance -tapcell_master $tap_cell -endcap_master $tap_ce
     -halo_width_x $macro_halo -halo_width_y $macro_halo
 
 # PINS
-# Each stream's pins sit on its own stripe of the west and east edges. The deframer
-# pins take the stretch below the register file.
-proc edge_range {low high} {
-    format "%.3f-%.3f" $low $high
-}
-set middle [expr {($core_bottom + $core_top) / 2.0}]
-set advance_window [list [expr {$middle - 4.0}] [expr {$middle + 4.0}]]
-for {set lane 0} {$lane < $lanes} {incr lane} {
-    set top [stripe_top $lane]
-    set bottom [expr {$top - $stripe_height}]
-    set deframer {}
-    lappend deframer dfr_valid\[$lane\]
-    for {set bit [expr {48 * $lane}]} {$bit < 48 * ($lane + 1)} {incr bit} { lappend deframer dfr_data\[$bit\] }
-    set deframer_top [expr {$top - 2 * $macro_halo - 28.0}]
-    set_io_pin_constraint -pin_names $deframer -region left:[edge_range [expr {$bottom + 2.0}] $deframer_top]
-
-    set stream [list fft_valid\[$lane\] fft_symbol\[$lane\] fft_ready\[$lane\]]
-    for {set bit [expr {32 * $lane}]} {$bit < 32 * ($lane + 1)} {incr bit} { lappend stream fft_data\[$bit\] }
-    set low [expr {$bottom + 2.0}]
-    set high [expr {$top - 2.0}]
-    lassign $advance_window window_low window_high
-    if {$low < $window_high && $high > $window_low} {
-        if {$window_low - $low > $high - $window_high} { set high $window_low } else { set low $window_high }
+# Release 1.1 keeps every pin of release 1.0 where it was, taken from the frozen start that
+# make frozen-start writes from release 1.0's routed DEF. Release 1.0 placed them by regions:
+# each stream on its own stripe of the west and east edges, the deframer pins below the
+# register file, the timing-advance pins and clk_core_out at the middle of the east edge,
+# the PLL and scan clocks at the middle of the south edge and the rest of the south pins
+# along it.
+set pin_file [open $frozen_pins]
+set pin_name {}
+set pin_layer {}
+set pin_size {}
+set placed 0
+while {[gets $pin_file line] >= 0} {
+    if {[regexp {^\s*- (\S+) \+ NET \S+ (\+ SPECIAL )?} $line -> name special]} {
+        set pin_name [expr {$special eq "" ? $name : {}}]
+    } elseif {$pin_name ne {} && [regexp {\+ LAYER (\S+) \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)} $line -> layer x1 y1 x2 y2]} {
+        set pin_layer $layer
+        set pin_size [list [expr {($x2 - $x1) / double($dbu)}] [expr {($y2 - $y1) / double($dbu)}]]
+    } elseif {$pin_name ne {} && [regexp {\+ PLACED \( (-?\d+) (-?\d+) \) N ;} $line -> x y]} {
+        place_pin -pin_name $pin_name -layer $pin_layer -pin_size $pin_size \
+            -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+        incr placed
+        set pin_name {}
     }
-    set_io_pin_constraint -pin_names $stream -region right:[edge_range $low $high]
 }
-proc port_names {patterns} {
-    lmap port [get_ports $patterns] {get_name $port}
+close $pin_file
+set ports [llength [get_ports *]]
+if {$placed != $ports} {
+    error "$placed pins placed from $frozen_pins, the design has $ports ports"
 }
-set advance [port_names {clk_core_out fft_ta_valid fft_ta_data*}]
-set_io_pin_constraint -pin_names $advance -region right:[edge_range {*}$advance_window]
-
-set center [expr {($core_left + $core_right) / 2.0}]
-set_io_pin_constraint -pin_names {clk_pll_a clk_pll_b clk_scan} -region bottom:[edge_range [expr {$center - 3.0}] [expr {$center + 3.0}]]
-set south [port_names {cfg_* clk_dfr clk_cfg rst_* scan_* test_mode}]
-set_io_pin_constraint -pin_names $south -region bottom:*
-place_pins -hor_layers $pin_layer_side -ver_layers $pin_layer_bottom -corner_avoidance 2.0
 
 # REPORT
 report_design_area

@@ -10,10 +10,22 @@ foreach port [get_ports -filter "direction == input" test_mode] {
     insert_buffer -buffer_cell $port_buffer -net [get_nets -of_objects $port]
 }
 
+# The inverse of test_mode is constant in every mode, so repair never sizes the inverter that
+# drives it, and its slew broke the limit where its loads lay far apart.
+set block [ord::get_db_block]
+foreach port_iterm [[[$block findBTerm test_mode] getNet] getITerms] {
+    set buffered [[[$port_iterm getInst] findITerm Y] getNet]
+    foreach iterm [$buffered getITerms] {
+        set inst [$iterm getInst]
+        if {[$iterm isInputSignal] && [string match INVx* [[$inst getMaster] getName]]} {
+            $inst swapMaster [[ord::get_db] findMaster $test_mode_inverter]
+        }
+    }
+}
+
 # The forwarded clock leaves through its port buffer, made a strong SLVT one. The tree
 # builder takes that buffer's input as a sink of the core tree, so clk_core_out is
 # balanced with the registers.
-set block [ord::get_db_block]
 foreach iterm [[[$block findBTerm clk_core_out] getNet] getITerms] {
     if {[$iterm getIoType] eq "OUTPUT"} {
         [$iterm getInst] swapMaster [[ord::get_db] findMaster $clock_out_buffer]
@@ -30,7 +42,7 @@ read_sdc constraints/flow.sdc
 
 # REPAIR AND LEGALIZATION
 estimate_parasitics -placement
-repair_design
+repair_design -slew_margin $slew_margin
 detailed_placement
 repair_timing -setup -setup_margin $setup_margin
 detailed_placement

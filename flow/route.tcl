@@ -14,7 +14,7 @@ estimate_parasitics -global_routing
 report_scenes
 
 # REPAIR ON GLOBAL ROUTES
-repair_design
+repair_design -slew_margin $slew_margin
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 pad_hold_ends $hold_pad_cell 2

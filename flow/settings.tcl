@@ -18,6 +18,7 @@ set sram_back_gap 0.27                ;# five sites between the backs of the SRA
 set egress_column 16.2                ;# east of the last SRAM, 14 um of rows inside the halo
 set tap_cell TAPCELL_ASAP7_75t_R
 set tap_distance 25
+set frozen_pins signoff/release_1_0_pins.def  ;# pins of release 1.0, which release 1.1 keeps
 set pin_layer_side M4                 ;# west and east edges
 set pin_layer_bottom M5               ;# south edge
 set signal_layers M2-M7
@@ -43,8 +44,10 @@ set scan_enable_port scan_en
 # PLACEMENT
 set place_density 0.70
 set port_buffer BUFx4_ASAP7_75t_R
+set test_mode_inverter INVx4_ASAP7_75t_R
 set clock_out_buffer BUFx8_ASAP7_75t_SL
 set setup_margin 0
+set slew_margin 20                     ;# percent below the Liberty limit, for the slew that extraction adds
 
 # CLOCK TREE
 set cts_buffers {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}

@@ -154,6 +154,14 @@ built = "build/handoff/sdc/marshfield_dfe_*.sdc"
 committed = "views/marshfield_dfe_pins.csv"
 built = "build/handoff/marshfield_dfe_pins.csv"
 
+# RELEASE 1.0 OUTLINE AND PINS
+# Release 1.1 keeps the die, the rows, the pins and their order of release 1.0. The start
+# holds them as written from release 1.0's routed DEF (make frozen-start).
+
+[frozen]
+start = "signoff/release_1_0_pins.def"
+keep = ["pins", "pin_order", "outline"]
+
 # DESIGN-REVIEW FAULTS
 # Each patch puts a failing case of the design review back into the RTL.
 
@@ -191,3 +199,20 @@ fails = "bench:run/test=corner_cases,seed=12"
 [[fault]]
 patch = "tests/faults/earliest_lane_start.patch"
 fails = "bench:run/test=timing_advance,seed=6"
+
+# Release 1.0's Farrow misses. Each patch puts one of its old behaviours back.
+
+[[fault]]
+patch = "tests/faults/mu_power_of_two.patch"
+fails = "bench:run/test=decimation_switch,seed=13"
+
+[[fault]]
+patch = "tests/faults/one_output_per_sample.patch"
+fails = "bench:run/test=decimation_switch,seed=13"
+
+# Its misplaced outputs lie in the first samples of the new slot, before window 0, which
+# only the probe on the Farrow times.
+[[fault]]
+patch = "tests/faults/two_outputs_per_line.patch"
+command = "make numerology-pairs-ready PAIRS_OUT=build/fault_pairs PAIRS_JOBS=4"
+says = "FAIL ready w:0:2"
