@@ -74,9 +74,11 @@ $(LAYOUT_DIR)/route.odb: flow/route.tcl $(FLOW_COMMON) $(CONSTRAINTS) $(LAYOUT_D
 # The timing ECO picks its cells on extracted wires in one session and swaps them in
 # a second, so that the database it writes never held extraction results.
 eco: $(LAYOUT_DIR)/eco.odb
-$(LAYOUT_DIR)/eco.odb: flow/eco_select.tcl flow/eco.tcl $(FLOW_COMMON) $(CONSTRAINTS) $(LAYOUT_DIR)/route.odb
+$(LAYOUT_DIR)/eco.odb: flow/eco_select.tcl flow/eco_slew.tcl flow/eco.tcl $(FLOW_COMMON) $(CONSTRAINTS) $(LAYOUT_DIR)/route.odb
 	$(PNR_RUN) flow/eco_select.tcl > $(LAYOUT_DIR)/eco_select.log 2>&1 || (tail -20 $(LAYOUT_DIR)/eco_select.log; exit 1)
 	grep "^SCENE\|^ECO" $(LAYOUT_DIR)/eco_select.log
+	$(PNR_RUN) flow/eco_slew.tcl > $(LAYOUT_DIR)/eco_slew.log 2>&1 || (tail -20 $(LAYOUT_DIR)/eco_slew.log; exit 1)
+	grep "^ECO" $(LAYOUT_DIR)/eco_slew.log
 	$(PNR_RUN) flow/eco.tcl > $(LAYOUT_DIR)/eco.log 2>&1 || (tail -20 $(LAYOUT_DIR)/eco.log; exit 1)
 	grep "^ECO" $(LAYOUT_DIR)/eco.log
 

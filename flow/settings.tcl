@@ -68,6 +68,8 @@ set hold_pad_cell BUFx2_ASAP7_75t_R
 
 # TIMING ECO ON THE ROUTED DATABASE
 set eco_guard 10                      ;# ps, late paths of mode w at SS within this get SLVT cells
+set slew_limit 320                    ;# ps, the Liberty limit on every pin
+set eco_slew_guard 40                 ;# ps, drivers of pins within this of the limit get SLVT cells
 
 # FINISHING
 set filler_cells [concat {*}[lmap vt $vt_flavors { list FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt }]]
