@@ -364,7 +364,7 @@ the runs that cover the items are those of run 16.
        of drops, and the Interface notes (FIFO headroom) tell software to
        restart the lanes when DROP shows drops. A 16-bit compare would need
        a 40-bit phase accumulator in the one-cycle loop.
-     - corner_cases (dropped words, restart).
+     - numerology-pairs-headroom (drops after held ready, listed as a miss).
    * - 2
      - The mu product was to be formed in one cycle by a 20 by 20 multiplier,
        while each Horner step, 29 by 17, takes two.
@@ -389,7 +389,8 @@ the runs that cover the items are those of run 16.
        in one gap, so such an entry misplaces outputs and drops words but
        never stops a lane. The table's reason for unusable entries was
        corrected.
-     - corner_cases (entry 2 in mode N).
+     - farrow-queue-case (a step of half the input spacing: the lane keeps
+       reading and its queue peaks at 6 of 7).
    * - 5
      - Priming was read as letting 5 more words enter the line after it is
        primed, so that T0 could be taken before a lane's last sample and the
@@ -405,12 +406,13 @@ the runs that cover the items are those of run 16.
        cycles, and a FIFO that holds more than about 57 words at the slot edge
        drops words.
      - low
-     - Outputs without a decision to take now cost one cycle, the lane reads
-       on while the queue holds one sample, and the headroom (8 words, 130 ns
-       of drain in W and 170 ns in N after a full FIFO) is stated in the
+     - A sample without an output now costs one cycle, the lane reads on
+       while the queue holds one sample, and the headroom is stated in the
        Interface notes. A deeper queue would not help, because the Farrow has
-       no spare cycles while the lane reads every other cycle.
-     - numerology-pairs-ready.
+       no spare cycles while the lane reads every other cycle. Ready raised at
+       50 FIFO words passes every pair; raised at 56 or 57 the FIFOs overflow
+       as the lanes resume, with or without a shorter step, which stays listed.
+     - numerology-pairs-ready, numerology-pairs-headroom.
    * - 7
      - The order of the deframer's rate change and the core clock switch,
        and the deframer's rate after ``rst_core_n`` in mode W, are not bounded.

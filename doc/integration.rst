@@ -6,8 +6,31 @@ RF deframer and the FFT engine of the modem top. The deframer port is on the
 west edge, the FFT port and ``clk_core_out`` on the east edge, and the
 register port, clocks, resets and scan on the south edge. Ports, registers and
 the software sequences are in the Interface notes. Every figure below is from
-run 13, the release run on the layout that ``make flow`` builds at the release
-commit, unless it says otherwise.
+run 16, the release run of release 1.1 on the layout that ``make flow`` builds
+at the release commit, unless it says otherwise.
+
+Changes in release 1.1
+----------------------
+
+Release 1.1 changes the Farrow resampler inside each lane so that the time of
+every output is kept at rate steps and numerology switches, a FIFO backlog
+included (Specification, Farrow resampler). For the modem top:
+
+* The die (166.536 x 247.590 um), every pin and the pin order are those of
+  release 1.0. The sign-off's frozen check compares them with a start written
+  from release 1.0's routed layout.
+* No register, port or software sequence changed. Samples take one core cycle
+  longer from the deframer port to the FFT port, since the Farrow's latency
+  grew from 11 to 12 cycles. Window starts and the timing-advance rule are
+  unchanged.
+* The outputs around a rate step or a numerology switch now lie on the output
+  grid. The first outputs of a new slot can still carry the old numerology's
+  band, inside the 16 samples that the CP clamp keeps out of every window.
+* The Interface notes (FFT port, FIFO headroom) now say how long the engine may
+  hold ``fft_ready`` low before the FIFOs drop words, and that software should
+  restart the lanes when DROP shows drops.
+* The views under ``views/`` were rebuilt from the new layout. The timing and
+  power figures below are the new layout's.
 
 Clocks
 ------
