@@ -1,7 +1,8 @@
-# A1 and B of the AO21 that loads transfer_rdata[29] trade nets
-# The AO21 is the load mux of the flop, so after the swap the flop never loads and
-# cfg_rdata[29] keeps its power-up value on every read. The first AO21 of the netlist
-# lay in a datapath cone and gave no answer.
+# A1 and B1 of the AO32 that loads transfer_rdata[29] trade nets
+# The AO32 is the load mux of the flop (A1 the new data, B1 the flop's own value), so
+# after the swap the flop keeps its value when it should load and loads when it should
+# keep, and cfg_rdata[29] reads wrong. The first AO32 of the netlist lay in a datapath
+# cone and gave no answer.
 
 # Registers come ahead of the logic in the netlist, so the register's data net is held
 # first and the gate that drives it is edited further down.
@@ -14,7 +15,7 @@
     x
 }
 
-/^ *AO21x[0-9a-z]*_ASAP7_75t_[A-Z]* [^ ]* ($/{
+/^ *AO32x[0-9a-z]*_ASAP7_75t_[A-Z]* [^ ]* ($/{
     N
     G
     /\.Y(\([^)]*\)),\n\1$/{
@@ -22,9 +23,11 @@
         N
         N
         N
+        N
+        N
         s/\.A1(/.SWAP(/
-        s/\.B(/.A1(/
-        s/\.SWAP(/.B(/
+        s/\.B1(/.A1(/
+        s/\.SWAP(/.B1(/
         b
     }
     s/\n[^\n]*$//
