@@ -57,21 +57,23 @@ top. Skew is the spread of the arrivals within one clock.
 ============== ======= ============= ============= ============= =============
 Clock pin      Mode    Tree          Insertion SS  Insertion FF  Skew SS
 ============== ======= ============= ============= ============= =============
-``clk_pll_a``  w       core          319.0 ps      199.6 ps      24.8 ps
-``clk_pll_b``  n       core          319.9 ps      200.0 ps      24.8 ps
-``clk_dfr``    w, n    deframer      366.0 ps      209.2 ps      19.1 ps
-``clk_cfg``    w, n    register port 359.0 ps      194.9 ps      10.4 ps
-``clk_scan``   shift   all three     375.7 ps      226.1 ps      34.6 ps
+``clk_pll_a``  w       core          312.8 ps      199.0 ps      22.9 ps
+``clk_pll_b``  n       core          309.7 ps      197.9 ps      21.4 ps
+``clk_dfr``    w, n    deframer      378.5 ps      215.2 ps      11.9 ps
+``clk_cfg``    w, n    register port 374.5 ps      203.5 ps      14.7 ps
+``clk_scan``   shift   all three     383.3 ps      212.9 ps      23.3 ps
 ============== ======= ============= ============= ============= =============
 
 The core tree's figures count from the PLL pin through the clock mux. In shift
 the three trees run on ``clk_scan``, and the skew given is that of all three
-together. The Liberty models give the insertion of each clock pin at TT as
-well.
+together. Its insertion at SS is 3.3 ps over the specification's 380 ps, since
+the deframer and register-port trees are padded to the core tree's arrival
+under scan_clk, and stays listed. The Liberty models give the insertion of
+each clock pin at TT as well.
 
 ``clk_core_out`` is a sink of the core tree with its own port buffer. The tree
-stage aims its edge at the mean edge of the FFT port flops, and it lies 4.1 ps
-after that mean at SS and 3.2 ps before it at FF.
+stage aims its edge at the mean edge of the FFT port flops, and it lies 9.7 ps
+from that mean at SS and 3.2 ps at FF (clock check, run 16).
 
 FFT port timing
 ---------------
@@ -86,7 +88,8 @@ the tester drives the port, and it is timed against the core clock's mean
 arrival there.
 
 The worst FFT port paths of run 13 and the other named risks are in its run
-record (``runs/013-release.rst``). ``fft_ready`` into the egress hold enables
+record (``runs/013-release.rst``), and run 16's worst path is the same one, at
++10.2 ps (``runs/016-release-1-1.rst``). ``fft_ready`` into the egress hold enables
 is the tightest path of the block in mode w at SS.
 
 Port budgets
@@ -147,14 +150,14 @@ Power and supply
 
 The supply pins are ``VDD`` and ``VSS`` on M9 (20 and 21 stripes). The specification holds the block's static IR drop within 3% per
 rail at SS, with every M9 pin shape taken as an ideal source. The block drops
-1.62% on VDD and 1.55% on VSS (run 13). The modem top adds its own grid drop on top of that, so the top's
+1.63% on VDD and 1.56% on VSS (run 16). The modem top adds its own grid drop on top of that, so the top's
 budget must leave room for both.
 
 Power per mode, from ``make power-modes`` on the release layout with the
 sign-off's extraction. Workload is the testbench's workload run on the routed
-netlist over its full-traffic window (mode w), and mode N takes the same
-toggles per core cycle at its own periods, since no mode N workload run exists.
-Idle has every lane's clock gates closed and no data toggling, with the clocks
+netlist over its full-traffic window, run once for each mode. Mode N runs on
+pll_b with the deframer at 320 Msps and its outputs at 245.76 Msps, where mode
+W's run switches to 491.52 Msps, which mode N cannot use. Idle has every lane's clock gates closed and no data toggling, with the clocks
 running (PLL A stopped in mode N). The macros' own Liberty power is in the
 timer's figure, and the specification's 3 mW per SRAM and 2 mW per register
 file (56 mW) is added on top, idle included. The activity comes from a
@@ -164,14 +167,16 @@ estimates.
 ====== ========= ========= ========= ========= ==========
 Mode   Activity  SS (mW)   TT (mW)   Clock SS  Leakage SS
 ====== ========= ========= ========= ========= ==========
-w      workload  216.9     231.5     14.4      3.8
-w      idle      69.4      69.0      1.5       3.7
-n      workload  145.5     152.6     7.7       3.8
-n      idle      68.3      67.6      0.9       3.7
+w      workload  223.1     238.4     15.4      4.2
+w      idle      69.7      69.0      1.6       4.0
+n      workload  147.9     155.1     8.2       4.3
+n      idle      68.6      67.7      0.9       4.0
 ====== ========= ========= ========= ========= ==========
 
-The sign-off's own power check gives 199.1 mW at SS for mode w, averaged over
-the whole workload run, reset and set-up included.
+Release 1.0 gave 216.9 mW for mode w's workload at SS, and 145.5 mW for mode n
+scaled from mode w's activity. The sign-off's own power check gives 204.5 mW
+at SS for mode w, averaged over the whole workload run, reset and set-up
+included.
 
 Scan
 ----
@@ -233,8 +238,8 @@ any other reference.
 
 With both corrections every port slack of the models lies within the check's
 tolerance of flat timing, in every mode and corner (``make handoff-checks`` on
-the run 13 layout). The largest gap is 47 ps on ``cfg_rdata`` setup in mode n
-at SS, against 50 ps. The register-port budgets are held to a register's clock
+the run 16 layout). The largest gap is 49.85 ps on ``cfg_rdata[2]`` setup in
+modes w and n at SS, against 50 ps (47 ps on the run 13 layout). The register-port budgets are held to a register's clock
 pin in the block, which the top sees as a fixed arrival without the shared
 part's credit, so the model is pessimistic there.
 

@@ -1,13 +1,137 @@
-Release 1.0
-===========
+Releases
+========
 
+Release 1.1
+-----------
+
+Release 1.1 of ``marshfield_dfe`` is the same block on release 1.0's die, pins
+and pin order, with the Farrow resampler changed so that the time of every
+output is kept at rate steps and numerology switches, a FIFO backlog included.
+The release run (run 16, ``runs/016-release-1-1.rst``) was made from a clean
+clone with an empty build folder.
+
+What changed and why
+~~~~~~~~~~~~~~~~~~~~
+
+Release 1.0 scaled mu by the power of two below the gap t2 - t1 and gave one
+output per post-decimation sample. At a rate step some outputs lay up to 0.51
+output samples off, and after a numerology switch made while a lane drained a
+FIFO backlog, window 0 of the new slot started up to 0.70 output samples off.
+The Farrow now takes mu from the reciprocal of the gap, decides again on the
+same taps for every output time that a gap holds (four at most), and takes its
+samples through a seven-entry queue that stops the lane's FIFO reads while it
+fills (Specification, Farrow resampler). Samples take one core cycle longer
+through the block. Nothing changed at the pins, in the registers or in the
+software sequences (Integration notes, Changes in release 1.1).
+
+The runs that show it:
+
+* ``make farrow-time``: every output of the decimation_switch runs on entries
+  0, 1 and 3, of mode_switch and of numerology timed against the analytic
+  grid, worst 0.00003 output samples (release 1.0: 0.904).
+* ``make numerology-pairs-ready``: ``fft_ready`` held low near a slot end
+  until the FIFOs hold 50 words, a switch at that slot edge, every entry pair
+  at ten CP lengths, every lane backlogged: 16 of 16 pairs pass (release 1.0:
+  7 of 16 fail). The nominal and shortened-clock pair runs pass too.
+* Three fault patches put release 1.0's behaviour back, and each is caught.
+
+Figures against release 1.0
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Both from clean clones: release 1.0 from run 15, release 1.1 from run 16.
+
+=================================== ===================== =====================
+Figure                              Release 1.0           Release 1.1
+=================================== ===================== =====================
+Cells synthesized                   87,417                100,451
+Cell area routed                    15,068 um2            17,138 um2
+Utilization routed                  69.5%                 74.8%
+Setup, w SS                         +2.8 ps               +10.2 ps
+Hold, worst (FF)                    +9.5 ps               +7.4 ps (shift)
+Power, w workload SS (with macros)  216.9 mW              223.1 mW
+Power, n workload SS (with macros)  145.5 mW (scaled)     147.9 mW (own run)
+Static IR drop VDD / VSS            1.62% / 1.55%         1.63% / 1.56%
+Insertion core (w) / dfr / cfg      319.0 / 366.0 /       312.8 / 378.5 /
+                                    359.0 ps              374.5 ps
+Insertion scan_clk in shift         375.7 ps              383.3 ps (miss)
+Skew core / shift trees             24.8 / 34.6 ps        18.1 / 23.3 ps
+``clk_core_out`` offset SS / FF     4.1 / 3.2 ps          9.7 / 3.2 ps
+SLVT share                          13.9%                 16.8%
+Mutants caught                      29 of 30, 20 of 20    27 of 30, 19 of 20
+Worst output time at switches       0.904 output samples  0.00003 output samples
+=================================== ===================== =====================
+
+The worst setup path is still ``fft_ready`` into the egress hold enables, now
+at +10.2 ps, ahead of the timing-advance pin register (+12.0 ps) and the
+sum of the half-band's centre filter (+16.1 ps). No uncertainty, derate or budget was
+changed. What limits it is the 248 ps that the FFT port's budget leaves inside
+the block for ``fft_ready``'s buffer tree to the 34 output flops of a lane.
+The next step is to split the hold enable so that each flop group sees one
+buffer level fewer.
+
+Verdicts of the release run
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Command
+     - Verdict
+   * - ``make signoff SIGNOFF_ARGS=--record`` (commit ``de09ff5``)
+     - SIGNOFF FAIL: 29 checks passed, rebuilt (14 of 14) and frozen (3 of 3)
+       among them, and the faults check stopped because the disk filled while
+       it copied the project for each patch. The record was written. The
+       project's own checks did not start from it; they were run by their
+       targets on the same clone afterwards (run record).
+   * - ``make handoff``
+     - nothing left to build (the views had been built and committed from the
+       same clone)
+   * - ``signoff run signoff/marshfield_dfe.toml --release`` (commit
+       ``76e28b0``, whose only change is an equivalence case's edit)
+     - SIGNOFF PASS: 31 checks passed, frozen (3 of 3), rebuilt (14 of 14),
+       faults (11 of 11), goals and record (22 of 22) among them; lock,
+       antenna and levels not applicable (78 minutes)
+
+``make handoff-checks`` and ``make handoff-cases`` passed on the same clone,
+with every bad view refused. The landing check (``.ci/run``) passed on a clean
+clone of commit ``d34923b`` with an empty ``HOME``.
+
+What stays open
+~~~~~~~~~~~~~~~
+
+Each is listed in ``signoff/pending`` with its figure.
+
+* Ready raised only when the FIFOs hold 56 words (W) or 57 (N) overflows them
+  as the lanes resume reading, for every switch pair
+  (``make numerology-pairs-headroom``). The FFT engine cannot see the FIFO
+  fill. Raised at 50 words every pair passes.
+* The timed mode-switch run finds the steady low phases of pll_a under half a
+  period, from the duty-cycle distortion of the merge gate and the tree
+  (307.2 ps at ``clk_core_out`` at SS and 336.1 ps at FF, as in release 1.0).
+* Mutants 27, 29 and 98 survive. A property proof shows that the value mutant
+  27 changes is never read. The bench puts the states that 29 and 98 change
+  only in samples that no window holds.
+
+Building release 1.0
+~~~~~~~~~~~~~~~~~~~~
+
+Release 1.0 stays buildable from its own commit: in a clone of commit
+``4fc22f5`` (``git worktree add ../release-1.0 4fc22f5``, or a fresh clone
+checked out there), ``make signoff`` rebuilds its layout, views and sign-off,
+and ``make flow`` alone gives its layout. Its routed DEF is the source of the
+frozen start of release 1.1 (``make frozen-start FROZEN_SOURCE_DEF=...``).
+
+Release 1.0
+-----------
+
+Release 1.0 of
 Release 1.0 of ``marshfield_dfe`` is the routed four-lane block that ``make
 flow`` builds at the release commit, with its hand-off views. The release run
 (run 15, ``runs/015-release.rst``) was made from a clean clone with an empty
 build folder.
 
 What is released
-----------------
+~~~~~~~~~~~~~~~~
 
 * The RTL, testbench, constraints by mode and the flow scripts at the release
   commit. The layout is rebuilt by ``make flow`` (synthesis, floorplan, grid,
@@ -21,7 +145,7 @@ What is released
   Integration notes (Hand-off views).
 
 Verdicts of the release run
----------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 .. list-table::
    :header-rows: 1
@@ -43,7 +167,7 @@ cases, and list the new steps in ``tools/README.rst``. They change no design,
 flow or sign-off file.
 
 What stays open
----------------
+~~~~~~~~~~~~~~~
 
 Each is listed in ``signoff/pending`` with its figure.
 

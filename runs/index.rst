@@ -27,6 +27,7 @@ Run  What                          Stage        WNS (ps)  TNS    Hold      Overf
 13   release candidate             sign-off     +2.8      0      +9.5 ps   0         0      SIGNOFF PASS, 69.5%
 14   timing model against flat     hand-off     n/a       n/a    n/a       n/a       n/a    FFT port gap 33.6 -> 1.5 ps
 15   release 1.0                   sign-off     +2.8      0      +9.5 ps   0         0      SIGNOFF PASS, 69.5%
+16   release 1.1, Farrow timing    sign-off     +10.2     0      +7.4 ps   0         0      SIGNOFF PASS, 74.8%
 ===  ============================  ===========  ========  =====  ========  ========  =====  ==========================
 
 Records of the runs that decided something:
@@ -45,6 +46,7 @@ Records of the runs that decided something:
 * ``013-release.rst``
 * ``014-timing-model.rst``
 * ``015-release.rst``
+* ``016-release-1-1.rst``
 
 ``signoff.csv`` holds the main figures of the last recorded sign-off run
 (``signoff run --record``), which the sign-off command compares later runs with.
