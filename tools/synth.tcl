@@ -48,7 +48,7 @@ link_design $top
 read_sdc -read_dir /opt/signoff $::env(SYNTH_SDC)
 
 # Kit cells in the clock paths and the asynchronous flops stay as instantiated.
-foreach cell {ICG* DFFASRHQN* OR3x1_ASAP7_75t_R AO22x1_ASAP7_75t_R} {
+foreach cell {ICG* DFFASRHQN* NOR3x2_ASAP7_75t_R INVx6_ASAP7_75t_R AND3x1_ASAP7_75t_R AO22x1_ASAP7_75t_R} {
     set_dont_touch [get_cells -hierarchical -filter "ref_name =~ $cell"]
 }
 
