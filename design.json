@@ -4,6 +4,7 @@
     "rtl/dfe_clock_gate.sv",
     "rtl/dfe_gate_status.sv",
     "rtl/dfe_clock_or.sv",
+    "rtl/dfe_duty_trim.sv",
     "rtl/dfe_sync.sv",
     "rtl/dfe_reset_sync.sv",
     "rtl/dfe_test_clock_mux.sv",

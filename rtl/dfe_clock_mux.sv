@@ -14,6 +14,7 @@ module dfe_clock_mux (
   logic [2:0] leg_enable;
   logic [2:0] leg_open;
   logic [2:0] leg_gated;
+  logic       pll_a_trimmed;
 
   // LEG ORDER: 0 = pll_a, 1 = pll_b, 2 = scan
   assign leg_clock = {clock_scan, clock_b, clock_a};
@@ -66,9 +67,18 @@ module dfe_clock_mux (
     );
   end
 
+  // PLL A TRIM
+  // The merge gate and the core tree stretch each high phase, so the pll_a leg takes
+  // a cell that shortens it by about as much. Only pll_a needs it, since the other
+  // legs' phases are far longer than half a pll_a period.
+  dfe_duty_trim u_trim (
+    .clock    (leg_gated[0]),
+    .clock_out(pll_a_trimmed)
+  );
+
   // MERGE
   dfe_clock_or u_merge (
-    .clock_a  (leg_gated[0]),
+    .clock_a  (pll_a_trimmed),
     .clock_b  (leg_gated[1]),
     .clock_c  (leg_gated[2]),
     .clock_out(core_clock)

@@ -12,7 +12,7 @@ PLATFORM_DIR ?= /opt/orfs/flow/platforms/asap7
 
 START_KIT_MODELS := $(addprefix -v ,$(wildcard $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_*.v))
 START_CELLS := $(wildcard model/cells/*.v) model/fakeram_256x64.sv model/fakeregfile_64x64.sv
-START_RTL_ORDER := dfe_clock_gate dfe_gate_status dfe_clock_or dfe_sync dfe_reset_sync dfe_test_clock_mux \
+START_RTL_ORDER := dfe_clock_gate dfe_gate_status dfe_clock_or dfe_duty_trim dfe_sync dfe_reset_sync dfe_test_clock_mux \
     dfe_sram_256x64 dfe_regfile_64x64 dfe_clock_mux dfe_ingress_fifo dfe_multiplier dfe_phase_accumulator \
     dfe_halfband dfe_farrow dfe_framer dfe_aligner dfe_egress dfe_lane dfe_sequencer dfe_cfg_port dfe_registers \
     marshfield_dfe
