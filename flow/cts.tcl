@@ -21,7 +21,12 @@ set scan_leg_pins [lmap pin $scan_leg_pins {
     if {[get_name [get_nets -of_objects $pin]] ne [get_name [get_nets -of_objects [get_ports clk_scan]]]} continue
     set pin
 }]
+# The buffer's loads include the scan leg's gate, which repair may not touch, so the
+# gate is released for the insertion alone.
+set scan_gate [[ord::get_db_block] findInst {u_clock_mux.g_leg[2].u_gate.u_gate}]
+$scan_gate setDoNotTouch 0
 insert_buffer -buffer_cell $scan_leg_buffer -load_pins $scan_leg_pins -buffer_name scan_leg_clock -net_name scan_leg_clock
+$scan_gate setDoNotTouch 1
 puts "TREE scan leg: one buffer drives [llength $scan_leg_pins] clock pins"
 
 # TRUNK RULE

@@ -11,13 +11,15 @@ report_scenes
 # The router's timer and the sign-off's differ by a few ps on the same wires, so every
 # late path of mode w at SS that is within the guard gets its logic cells moved to the
 # SLVT flavor. The footprint is the same in every flavor, so no wire moves. Hold and
-# delay buffers keep their flavor, since they are there for hold.
+# delay buffers keep their flavor, since they are there for hold, and so do the clock
+# mux cells, whose flavors set the duty cycle.
 with_output_to_variable text [list report_checks -scenes w_SS -path_delay max -format full \
     -group_path_count 2000 -endpoint_path_count 1 -slack_max $eco_guard]
 set swaps {}
 foreach line [split $text \n] {
     if {![regexp {\s[\^v]\s+(\S+)/[A-Z0-9]+ \((\S+)_ASAP7_75t_(R|L)\)$} $line -> inst base flavor]} continue
     if {[regexp {^(hold|clock_out_delay|tree_delay)} $inst] || [regexp {^(DFF|SDF|ICG|DLL|DHL)} $base]} continue
+    if {[[[ord::get_db_block] findInst $inst] isDoNotTouch]} continue
     dict set swaps $inst ${base}_ASAP7_75t_SL
 }
 puts "ECO [dict size $swaps] cells on paths within $eco_guard ps"

@@ -23,6 +23,7 @@ foreach line [split $text \n] {
         set master [get_property [get_lib_cells -of_objects [get_cells $inst]] name]
         if {![regexp {^(\S+)_ASAP7_75t_(R|L)$} $master -> base]} continue
         if {[regexp {^(DFF|SDF|ICG|DLL|DHL)} $base]} continue
+        if {[[[ord::get_db_block] findInst $inst] isDoNotTouch]} continue
         dict set swaps $inst ${base}_ASAP7_75t_SL
     }
 }

@@ -32,6 +32,20 @@ foreach iterm [[[$block findBTerm clk_core_out] getNet] getITerms] {
     }
 }
 
+# CLOCK MUX CELLS
+# The cells on the core clock's path through the mux take the flavor and size that the
+# duty-cycle design chose, and repair leaves them as they are.
+foreach {name master} $clock_mux_masters {
+    set inst [$block findInst $name]
+    set cell [[ord::get_db] findMaster $master]
+    if {$inst eq "NULL" || $cell eq "NULL"} {
+        puts "FAIL clock mux cell $name or master $master not found"
+        exit 1
+    }
+    $inst swapMaster $cell
+    $inst setDoNotTouch 1
+}
+
 # GLOBAL PLACEMENT
 global_placement -timing_driven -density $place_density
 

@@ -49,6 +49,18 @@ set clock_out_buffer BUFx8_ASAP7_75t_SL
 set setup_margin 0
 set slew_margin 20                     ;# percent below the Liberty limit, for the slew that extraction adds
 
+# CLOCK MUX
+# Masters of the cells on the core clock's path through the mux, chosen by their
+# measured edges (Specification, Clock mux duty cycle)
+set clock_mux_masters {
+    u_clock_mux.g_leg[0].u_gate.u_gate ICGx3_ASAP7_75t_L
+    u_clock_mux.g_leg[1].u_gate.u_gate ICGx3_ASAP7_75t_L
+    u_clock_mux.g_leg[2].u_gate.u_gate ICGx3_ASAP7_75t_SL
+    u_clock_mux.u_trim.u_trim AND3x1_ASAP7_75t_SL
+    u_clock_mux.u_merge.u_merge_nor NOR3x2_ASAP7_75t_SL
+    u_clock_mux.u_merge.u_merge INVx6_ASAP7_75t_SL
+}
+
 # CLOCK TREE
 set cts_buffers {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
 set cts_root_buffer BUFx16f_ASAP7_75t_SL
@@ -60,7 +72,7 @@ set clock_out_delay_cell BUFx4_ASAP7_75t_SL
 set clock_out_tolerance 10            ;# ps
 set tree_delay_cell BUFx2_ASAP7_75t_R
 set tree_tolerance 15                 ;# ps
-set tree_lead 0                       ;# ps, small trees' aim past the core tree's estimate
+set tree_lead -10                     ;# ps, small trees' aim past the core tree's estimate
 
 # REPAIR AFTER THE TREE
 set hold_margin 10                    ;# ps
