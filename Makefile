@@ -160,34 +160,40 @@ layout-checks: check_floorplan check_floorplan_cases routing-clean-case
 # The parts run side by side: the mutant run beside synthesis and placement, the early
 # run beside the clock tree and routing, and equivalence beside the routed checks.
 TEST_JOBS ?= 4
-TEST_PARTS = mutants early layout-checks routed equivalence equivalence-cases
+TEST_PARTS = mutants early layout-checks routed equivalence equivalence-cases own-checks-case
 
 test:
 	$(MAKE) -j $(TEST_JOBS) --output-sync=target $(TEST_PARTS)
 
 # The hand-off views first, since the whole sign-off run holds the committed ones to
-# them, then that run on the routed layout and GDS, then the project's own checks:
-# netlist simulations, clock trees, cell figures, random start states and power by
-# mode, the aligner's proof for the surviving mutant, the frozen check's refused case, the
-# timed mode-switch run at SS and FF (about 30 minutes side by side), and on the RTL the
-# numerology switch pairs (nominal, after a backlog, after held ready, short of headroom),
-# the Farrow output-time runs and their cases.
+# them, and a failure there stops the target. Then that run on the routed layout and
+# GDS, then the project's own checks: netlist simulations, clock trees, cell figures,
+# the starting utilization, random start states and power by mode, the aligner's proof
+# for the surviving mutant, the frozen check's refused case, the timed mode-switch run at
+# SS and FF (about 30 minutes side by side), and on the RTL the numerology switch pairs
+# (nominal, after a backlog, after held ready, short of headroom), the Farrow output-time
+# runs and their cases. Every own check runs to its end whatever the sign-off and the
+# other checks give, and the summary sets each failure against signoff/pending. Any
+# failure, listed or not, or a verdict other than SIGNOFF PASS fails the target.
 # SIGNOFF_ARGS=--record renews runs/signoff.csv after a change that moves the main
 # figures.
 SIGNOFF_ARGS ?=
 
 signoff: $(LAYOUT_DIR)/final.gds
 	$(MAKE) handoff
-	$(SIGNOFF) $(SIGNOFF_ARGS)
-	$(MAKE) -k netsim
-	$(MAKE) -k -j 6 clock_check
-	$(MAKE) clock_check_summary cell_figures clock_check_cases
-	$(MAKE) start-state
-	$(MAKE) power-modes
-	$(MAKE) aligner-proof aligner-proof-case frozen-case
-	$(MAKE) -k -j 3 mode-switch-timed mode-switch-timed-cases numerology-pairs numerology-pairs-backlog \
+	@$(MAKE) own-checks-start
+	{ $(SIGNOFF) $(SIGNOFF_ARGS); echo $$? > $(OWN_CHECK_DIR)/sign-off.exit; } 2>&1 | tee $(OWN_CHECK_DIR)/sign-off.log
+	@$(call own_checks,,netsim)
+	@$(call own_checks,-j 6,clock_check)
+	@$(call own_checks,,clock_check_summary cell_figures clock_check_cases)
+	@$(call own_checks,,starting_utilization)
+	@$(call own_checks,,start-state)
+	@$(call own_checks,,power-modes)
+	@$(call own_checks,,aligner-proof aligner-proof-case frozen-case)
+	@$(call own_checks,-j 3,mode-switch-timed mode-switch-timed-cases numerology-pairs numerology-pairs-backlog \
 	    numerology-pairs-ready numerology-pairs-ready-case numerology-pairs-headroom farrow-time farrow-time-case \
-	    farrow-queue-case
+	    farrow-queue-case)
+	@$(MAKE) own-checks-summary
 
 # The README's picture is the routed layout, shrunk (ImageMagick).
 readme-picture: $(LAYOUT_DIR)/final.png
@@ -205,3 +211,4 @@ include scripts/start_state.mk
 include scripts/numerology_pairs.mk
 include scripts/formal.mk
 include scripts/frozen.mk
+include scripts/own_checks.mk

@@ -37,9 +37,10 @@ if {abs($ratio - $aspect) > 0.01} {
 # UTILIZATION
 # The starting share is the netlist's as placement begins: cells with their scan flops,
 # taps and macros over the core. The specification's 62% fixed the outline at RTL freeze.
-# A later netlist on that outline starts where its cells put it, and a start above 63% is
-# printed as a miss of that figure, which signoff/pending lists. Placement may add port
-# and repair buffers up to ten points over the start.
+# A later netlist on that outline starts where its cells put it. A start above 63% is
+# printed here as a miss of that figure and fails make starting_utilization, which
+# signoff/pending lists. Placement may add port and repair buffers up to ten points over
+# the start.
 proc used_area {block} {
     set used 0.0
     foreach inst [$block getInsts] {
@@ -48,21 +49,8 @@ proc used_area {block} {
     }
     return $used
 }
-set start_area 0.0
-set start_def [open $build/scan.def]
-set in_components 0
-while {[gets $start_def line] >= 0} {
-    if {[regexp {^COMPONENTS } $line]} {
-        set in_components 1
-    } elseif {[regexp {^END COMPONENTS} $line]} {
-        break
-    } elseif {$in_components && [regexp {^\s*- \S+ (\S+)} $line -> name]} {
-        set master [[ord::get_db] findMaster $name]
-        set start_area [expr {$start_area + [um [$master getWidth]] * [um [$master getHeight]]}]
-    }
-}
-close $start_def
-set start [expr {100.0 * $start_area / ($core_width * $core_height)}]
+source [file dirname [info script]]/start_area.tcl
+set start [expr {100.0 * [start_area $build/scan.def] / ($core_width * $core_height)}]
 if {$start > 100.0 * $start_utilization + 1.0} {
     puts [format "CHECK MISS starting utilization %.1f%% on the frozen outline, against %.0f%%" $start [expr {100.0 * $start_utilization}]]
 }
