@@ -212,3 +212,4 @@ include scripts/numerology_pairs.mk
 include scripts/formal.mk
 include scripts/frozen.mk
 include scripts/own_checks.mk
+include scripts/pictures.mk
