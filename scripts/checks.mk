@@ -91,15 +91,28 @@ routing-clean-case: | build
 	    echo "refused tests/cases/routing/short.rpt"; \
 	fi
 
-# DUTY CYCLE OF CLOCK CELLS
-# Rise and fall delays of the merge gate and of cells that could take back its
-# distortion, each timed alone at SS and FF (Specification, Clocks, clock mux and mode
-# switch).
-duty-cells:
+# DUTY CYCLE OF THE CORE CLOCK PATH
+# The designs of the pll_a path, each a chain timed alone at SS and FF, and the stages
+# of the routed layout from clk_pll_a to the merge gate, clk_core_out and the sinks that
+# the timed mode-switch run watches, each stage's change of the high phase at both
+# corners (Specification, Duty cycle).
+.PHONY: duty-designs duty-stages
+duty-designs:
 	@mkdir -p build/duty
 	@for corner in SS FF; do \
-	    DUTY_CORNER=$$corner DUTY_OUT=build/duty/cells_$$corner.tsv $(PNR) scripts/duty_cells.tcl \
-	        > build/duty/cells_$$corner.log 2>&1 || { tail -5 build/duty/cells_$$corner.log; exit 1; }; \
-	    grep -c . build/duty/cells_$$corner.tsv > /dev/null || exit 1; \
+	    DUTY_CORNER=$$corner DUTY_OUT=build/duty/designs_$$corner.tsv $(PNR) scripts/duty_designs.tcl \
+	        > build/duty/designs_$$corner.log 2>&1 || { tail -5 build/duty/designs_$$corner.log; exit 1; }; \
+	    grep "^DESIGN" build/duty/designs_$$corner.log | grep -v " tree_" || exit 1; \
 	done
-	@grep -h -P "^OR3x4_SL\tA|^AND4x2_R\tC" build/duty/cells_SS.tsv build/duty/cells_FF.tsv
+
+DUTY_SPEF_DIR ?= build/signoff/marshfield_dfe/parasitics
+
+duty-stages: $(LAYOUT_DIR)/final.odb $(DUTY_SPEF_DIR)/SS.spef $(DUTY_SPEF_DIR)/FF.spef $(TIMED_OUT)/SS_points.svh $(TIMED_OUT)/FF_points.svh
+	@mkdir -p build/duty
+	@for corner in SS FF; do \
+	    CORNER=$$corner DATABASE=$(LAYOUT_DIR)/final.odb SPEF=$(DUTY_SPEF_DIR)/$$corner.spef \
+	    POINTS=$(TIMED_OUT)/$${corner}_points.svh DUTY_OUT=build/duty/stages_$$corner.tsv FLOW_BUILD=build/duty \
+	        $(PNR) scripts/duty_stages.tcl > build/duty/stages_$$corner.log 2>&1 \
+	        || { grep FAIL build/duty/stages_$$corner.log || tail -5 build/duty/stages_$$corner.log; exit 1; }; \
+	    grep "^DUTY" build/duty/stages_$$corner.log; \
+	done
