@@ -16,7 +16,7 @@ module marshfield_dfe_tb;
   localparam bit [31:0] ID_VALUE = 32'h4D44_4645;
   localparam bit [31:0] CONTROL_RESET = 32'h0000_0F00;
 
-  typedef enum int {TRAFFIC_OFF, TRAFFIC_FULL, TRAFFIC_HALF, TRAFFIC_RANDOM} traffic_t;
+  typedef enum int {TRAFFIC_OFF, TRAFFIC_FULL, TRAFFIC_HALF, TRAFFIC_RANDOM, TRAFFIC_SPARSE} traffic_t;
   typedef enum int {DATA_TONE, DATA_INDEX, DATA_RANDOM} data_t;
   typedef enum int {READY_HIGH, READY_RANDOM, READY_AFTER_VALID} ready_t;
 
@@ -365,6 +365,8 @@ module marshfield_dfe_tb;
   bit [3:0] traffic_lanes = 4'hF;
   longint   traffic_from = 0;
   int       skip_offset = -1;              // full-rate word left out, counted from each stream's first
+  int       sparse_period [4] = '{5, 5, 5, 5};   // dfr_clk cycles from word to word under TRAFFIC_SPARSE
+  longint   traffic_until = -1;            // first edge that takes no word, if set
   longint   dfr_edge = 0;
   int       word_budget = -1;
   int       budget_used [4];
@@ -392,11 +394,14 @@ module marshfield_dfe_tb;
         TRAFFIC_FULL:   valid = edge_next >= traffic_from + dfr_skew[s];
         TRAFFIC_HALF:   valid = (edge_next >= traffic_from + dfr_skew[s]) && ((edge_next + dfr_skew[s]) % 2 == 0);
         TRAFFIC_RANDOM: valid = random_next() % 2 == 1;
+        TRAFFIC_SPARSE: valid = (edge_next >= traffic_from + dfr_skew[s]) &&
+                                ((edge_next - traffic_from - dfr_skew[s]) % sparse_period[s] == 0);
         default:        valid = 1'b0;
       endcase
       if (traffic == TRAFFIC_FULL && skip_offset >= 0 && edge_next == traffic_from + dfr_skew[s] + skip_offset)
         valid = 1'b0;
-      if (!traffic_lanes[s] || (word_budget >= 0 && budget_used[s] >= word_budget))
+      if (!traffic_lanes[s] || (word_budget >= 0 && budget_used[s] >= word_budget) ||
+          (traffic_until >= 0 && edge_next >= traffic_until))
         valid = 1'b0;
       if (single_word)
         valid = 1'b1;
@@ -1757,13 +1762,56 @@ module marshfield_dfe_tb;
     expect_no_drops($sformatf("the switch in lane %0d alone", s));
   endtask
 
+  // A step of 1.8 dfr periods on decimation 1, with a word every 5, 6, 7 and 6 dfr_clk cycles in lanes 0 to 3,
+  // which no mode may use. Each gap holds two to four output times, so lines of different lengths follow each
+  // other, and in mode N a sample costs the Farrow 96 % of the time in which its word arrives. The FIFOs take
+  // the words of 250 dfr_clk cycles while the lanes are off, and clk_dfr is held across the restart, as in the
+  // throughput run, so that no gap enters the stamps. That backlog drains so slowly that the lanes read in
+  // bursts of one word every other cycle for the whole epoch, and each burst loads the input queue with up to
+  // six samples. Random data makes a one-LSB change of mu show at the output far more often than the tone
+  // does, so only the model compares.
+  localparam int STEP_FILL_EDGES = 250;
+
+  task automatic step_below_spacing();
+    dfe_entry_t entry;
+    entry = make_entry(32'h01CD_1A2B, 0, 0, 5, 16, 16);
+    control_write(4'h0, control_mode, control_numerology);
+    program_entry(control_numerology, entry);
+    data_kind = DATA_RANDOM;
+    sparse_period = '{5, 6, 7, 6};
+    for (int s = 0; s < LANES; s++)
+      dfr_skew[s] = s;
+    epoch_begin(entry, 4'hF, 1'b0);
+    @(negedge clk_dfr);
+    traffic_from = dfr_edge + 1;
+    traffic_until = traffic_from + STEP_FILL_EDGES;
+    traffic = TRAFFIC_SPARSE;
+
+    // The word of the first edge after the fill is set up before the clock stops
+    while (dfr_edge < traffic_until - 1)
+      @(posedge clk_dfr);
+    traffic_until = -1;
+    @(negedge clk_dfr);
+    dfr_run = 1'b0;
+    control_write(4'hF, control_mode, control_numerology);
+    dfr_run = 1'b1;
+    #5000;
+    drain(400);
+    epoch_end();
+    expect_no_drops("a step below the input spacing");
+    data_kind = DATA_TONE;
+    for (int s = 0; s < LANES; s++)
+      dfr_skew[s] = 0;
+  endtask
+
   // Cases the other runs leave out: a lane that starts one period late with lane 3 off, decimation 4 by
-  // both codes and from the first output, a switch away from a 256-point entry, numerology switches in a
-  // lone lane, a restart whose first centres take two paths, a register read under test_mode, and mode
-  // requests that must wait across a lane restart or with no lane enabled.
+  // both codes and from the first output, a step below the input spacing with the Farrow's input queue
+  // loaded, a switch away from a 256-point entry, numerology switches in a lone lane, a restart whose first
+  // centres take two paths, a register read under test_mode, and mode requests that must wait across a lane
+  // restart or with no lane enabled.
   task automatic test_corner_cases();
     int switches;
-    watchdog_ns = 60000.0;
+    watchdog_ns = 70000.0;
     release_resets();
 
     // Late lane and disabled lane
@@ -1807,6 +1855,9 @@ module marshfield_dfe_tb;
     end
     for (int s = 0; s < LANES; s++)
       dfr_skew[s] = 0;
+
+    // Step below the input spacing, in mode N
+    step_below_spacing();
 
     // Switch away from N = 256 in mode W
     start_epoch(entry_245(4, 20, 24), 4'hF, 1'b1, 1'b1);
