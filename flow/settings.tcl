@@ -46,7 +46,7 @@ set place_density 0.70
 set port_buffer BUFx4_ASAP7_75t_R
 set test_mode_inverter INVx4_ASAP7_75t_R
 set clock_out_buffer BUFx8_ASAP7_75t_SL
-set setup_margin 0
+set setup_margin 5                      ;# ps, the router's timer reads the FFT ready paths about 2 ps better than sign-off
 set slew_margin 20                     ;# percent below the Liberty limit, for the slew that extraction adds
 
 # CLOCK MUX
