@@ -425,8 +425,9 @@ the runs that cover the items are those of run 16.
      - The reset text assumed a core clock pause of 4.1 ns where the mode
        switch can pause it for 7.1 ns, and no rule covers leaving test_mode.
      - low
-     - Not changed in this release, outside the Farrow change.
-     - none.
+     - Not changed in release 1.1. Settled in release 1.2 by items 2, 3, 6
+       and 7 of the fifth review.
+     - see the fifth review.
    * - 9
      - Text had the multipliers take a decision's Q in the cycle after it,
        before the mu stage; the list of four-output switches left out W entry
@@ -434,3 +435,142 @@ the runs that cover the items are those of run 16.
      - low
      - Text corrected.
      - this specification.
+
+Fifth review: core clock duty cycle
+-----------------------------------
+
+Release 1.2 changes the core clock's path through the mux (Specification,
+Duty cycle): a NOR3 and an inverter replace the OR3 merge gate, the pll_a leg
+gets an AND3 trim, and the mux cells keep fixed flavors. Before it was built,
+the requirements and the changed sections of the specification (clocks,
+clock mux, mode switch, duty cycle and resets) alone were read by a reviewer
+who worked cases through them at mode switches, test_mode entry and exit,
+resets, stopped PLLs and both corners, without the RTL, the constraints or
+the bench. Nothing was simulated for the review. The runs named are those of
+run 17.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 7 33 20
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1
+     - The requirement's bound cannot be met with any distortion, and the
+       trim makes the merge gate's own output about 12 ps short at SS before
+       the tree takes it back. No pass figure is stated.
+     - high
+     - The bound stays as the requirement writes it, and the timed run
+       judges every point at 1 fs with exact 709.22 ps clocks. The design
+       aims the registers and ``clk_core_out`` at zero, and the figures at
+       each point and corner, the merge gate included, stand in the
+       pending list.
+     - mode-switch-timed (listed miss), duty-stages.
+   * - 2
+     - At a test_mode exit the core clock pauses for half a scan_clk period
+       and four to five pll_b periods (10.4 to 11.8 ns). A 10 ns
+       ``rst_dfr_n`` pulse inside it resets the write side, while the read
+       side sees no core edge and keeps its pointers.
+     - medium
+     - Test mode is entered and left with all three resets asserted, each
+       held for at least 20 ns after ``test_mode`` changes.
+     - the specification's rule; no run asserts ``rst_dfr_n`` at a
+       test_mode exit.
+   * - 3
+     - The pause's steps added up to half an old period and five to six
+       new ones, against the formula's four to five.
+     - medium
+     - The step text was one cycle long: the closed status is seen after
+       one to two new cycles (two synchronizer stages from a status that
+       changes between edges). The formula and the 7.1 ns bound stand.
+     - text, from the RTL's two synchronizers; no run measures the pause.
+   * - 4
+     - A clock stopped high keeps its gate's latch closed, so the leg
+       passes a constant high level that ``rst_core_n`` cannot clear.
+     - medium
+     - The PLLs and the tester stop their clocks low. PLL A stops only in
+       mode N, and PLL B runs at every release of ``rst_core_n``.
+     - powerup (``clk_pll_a`` held low).
+   * - 5
+     - select_a was called a scanned flop and an asynchronously cleared
+       one, which ASAP7's scan flop cannot be.
+     - medium
+     - Text corrected: select_a is an asynchronously cleared flop outside
+       the chains, as the layout builds it.
+     - the scan check (DFFASRHQN cells have no scan twin).
+   * - 6
+     - ``rst_core_n`` in test mode clears the legs but not the core, whose
+       reset is forced released, so the core resumes in its old state.
+     - medium
+     - Stated. ``rst_core_n`` is asserted in test mode only to leave it.
+     - the specification's rule.
+   * - 7
+     - After a shift only the core domain is reset, and the static test
+       muxes of dfr_clk and cfg_clk can cut a pulse when ``test_mode``
+       changes with their clocks running.
+     - medium
+     - All three resets across every test_mode change (item 2). The bench's
+       corner_cases run still enters and leaves test mode with the core
+       running, to check the core clock mux alone.
+     - corner_cases (core clock mux).
+   * - 8
+     - The test pin of the leg gates was not specified. Tied to
+       ``scan_en`` it would open every leg in shift.
+     - medium
+     - Stated: the test pin of each leg gate is tied low.
+     - the routed netlist of run 17, read: each leg gate's SE is on a
+       TIELO cell.
+   * - 9
+     - The shift mode sets no case on the legs, so pll_a and pll_b would
+       time the core in shift.
+     - medium
+     - Holds in the constraints: the shift mode sets both PLL leg enables
+       to 0 by case analysis. The mode table now says so.
+     - signoff slack in shift.
+   * - 10
+     - The asynchronous clear at ``rst_core_n`` can cut the pulse under
+       way, on ``clk_core_out`` too.
+     - low
+     - Stated. The FFT engine shares ``rst_core_n``.
+     - the specification (Resets).
+   * - 11
+     - At the first edge after the release the FFT engine can take the
+       sample that the port showed before the reset.
+     - low
+     - Holds as the Interface notes define it: that edge ends the cycle
+       under way at the reset, and its sample, the last before the reset,
+       is taken if ``fft_ready`` is high. The specification now says so.
+     - resets_alone (access in the first cycle after each reset).
+   * - 12
+     - The words written in the dfr_clk cycles before the write side sees a
+       core reset are flushed without being counted.
+     - low
+     - Stated: at most two a stream at each assertion.
+     - the specification (Resets).
+   * - 13
+     - The estimate table's figures did not reconcile (FF range, release
+       1.1's low phases, insertion with or without OCV).
+     - low
+     - The table now gives the chain figures and the layout's, and
+       insertion is the late arrival with OCV from the clock check.
+     - duty-designs, duty-stages, clock_check.
+   * - 14
+     - Shift may start before the core has scan_clk; which reset crosses
+       between the FIFO sides; the outcome of a second mode request.
+     - low
+     - Stated: shift starts 100 ns after ``test_mode`` rises, each side sees
+       the other's synchronized domain reset, and the last mode request
+       written before a slot edge counts.
+     - text.
+
+The reviewer also worked these cases and found them to hold: the trim and the
+merge gate switch on one input each and cannot glitch; a change of select_a
+after the new leg's status opens cannot open two legs; the 100 ns test_mode
+rule covers both directions; every leg flop but a synchronizer's first stage
+has its reset value at its input at the release; the trim and the merge gate
+lie ahead of every sink and add no skew; the pll_b and scan legs keep phases
+of at least 658 ps; the three reset lengths follow from their rule; and the
+read side leaves its flush before the first new word.

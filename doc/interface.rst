@@ -262,7 +262,9 @@ Access in the first cycle after each reset:
   synchronizer releases (two dfr_clk edges), then written.
 * ``rst_core_n``: samples are dropped and counted until the write side sees
   the core out of reset, so the lost samples are one contiguous run that DROP
-  shows. The cycle of ``clk_core_out`` in progress when the reset was asserted
+  shows. Up to two words a stream, offered in the dfr_clk cycles before the
+  write side sees the reset, are written and then flushed without being
+  counted. The cycle of ``clk_core_out`` in progress when the reset was asserted
   ends at the first edge after it, and a sample shown then is taken if
   ``fft_ready`` is high. It is the last sample before the reset. From that edge
   ``fft_valid`` is low, and timing-advance words are ignored until the reset
@@ -305,4 +307,19 @@ N to W:
 
 A mode switch waits for a reader slot edge, which can be up to one slot away
 (about 1 ms for entry 3 of the reset table). A request for W while PLL A is
-stopped stops core_clk until ``rst_core_n``.
+stopped stops core_clk until ``rst_core_n``. Of two mode writes before a slot
+edge the last counts.
+
+Stopped clocks and test mode
+----------------------------
+
+* Every clock that stops, PLL A's, PLL B's and the tester's scan_clk, stops
+  low. PLL A stops only while STATUS shows mode N, and PLL B runs at every
+  release of ``rst_core_n``.
+* Test mode is entered and left with ``rst_core_n``, ``rst_dfr_n`` and
+  ``rst_cfg_n`` all low, and each is held low for at least 20 ns after
+  ``test_mode`` changes. Shift starts at least 100 ns after ``test_mode``
+  rises, with scan_clk running, and ``test_mode`` stays at each level for
+  at least 100 ns.
+* After a shift every register holds an arbitrary value, so the block is
+  used again only after those resets, which start it on pll_b in mode N.

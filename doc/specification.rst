@@ -607,7 +607,9 @@ cfg_clk each pass a ``dfe_test_clock_mux`` that selects scan_clk under
 
 ``dfe_clock_mux`` has three legs, for pll_a, pll_b and scan_clk. Each leg is a
 ``dfe_clock_gate`` whose enable comes from a two-stage synchronizer in the
-leg's own clock, and one OR gate merges the legs. Leg x enables only when it
+leg's own clock, and one merge gate joins the legs (a NOR3 and an inverter,
+Duty cycle). The pll_a leg has a trim cell between its gate and the merge
+gate. Leg x enables only when it
 is wanted and both other legs are seen closed through two-stage synchronizers
 in clock x:
 
@@ -615,7 +617,9 @@ in clock x:
 * want_a = !test_mode & select_a
 * want_b = !test_mode & !select_a
 
-A leg is seen closed by its gate status, not by its enable. The clock gate
+The test pin of each leg gate is tied low, so scan shift, whose ``scan_en``
+opens every lane clock gate, never opens a leg. A leg is seen closed by its
+gate status, not by its enable. The clock gate
 takes its enable on the falling edge, so a gate whose enable falls at a rising
 edge still passes the high phase that follows. The status is the enable taken
 again on that same falling edge (``dfe_gate_status``, an inverter and an
@@ -629,14 +633,46 @@ keeps this rule only if a want holds until its leg has opened and been seen
 open. select_a moves only at slot edges, which
 are far apart. ``test_mode`` must stay at each level for at least 100 ns (ten
 scan_clk periods), because the scan leg can take its request up to about 60 ns
-after ``test_mode`` rises, and a shorter level could then open two legs. The
+after ``test_mode`` rises, and a shorter level could then open two legs.
+The core gets scan_clk about 60 ns after ``test_mode`` rises, while the
+deframer and register-port trees get it at once through their test muxes, so
+shift starts at least 100 ns after ``test_mode`` rises, with scan_clk running.
+
+The test muxes of dfr_clk and cfg_clk are static AND-OR cells, which can cut a
+pulse when ``test_mode`` changes while their clocks run, and the core clock
+pauses at a ``test_mode`` exit for half a scan_clk period and four to five
+pll_b periods (10.4 to 11.8 ns). Test mode is therefore entered and left with
+all three resets asserted, and each reset is held for at least 20 ns after
+``test_mode`` changes, ``rst_dfr_n`` included, whose own minimum (10 ns) is
+shorter than that pause. After a shift every scanned flop holds an arbitrary
+value, and select_a, which is not scanned (an asynchronously cleared flop)
+but is clocked with the core, may hold either value, so only the resets make
+a known state. ``rst_core_n`` clears every leg at once, which passes no short
+pulse outside the latch's setup window (a gate's latch is closed while its
+clock is high), and its release starts the core on pll_b as at power-up.
+While ``test_mode`` is high, ``rst_core_n`` closes the scan leg for the pulse
+but does not reset the core, whose reset synchronizer is forced released, so
+it is asserted in test mode only to leave it. The bench's corner_cases run
+also enters and leaves test mode with the core running and the resets off, to
+check the core clock mux alone. The mux keeps its glitch-free rule there, and
+the deframer and register-port domains are outside the rule above.
+
+The PLLs and the tester stop their clocks low. A leg gate's latch holds its
+value while the clock is high, so a clock stopped high would keep its leg
+passing a constant high level that no reset clears. PLL A stops only while
+STATUS shows mode N, and PLL B runs at every release of ``rst_core_n``,
+because the block always starts on pll_b. A request for mode W while PLL A is
+stopped stops core_clk until ``rst_core_n``, and the reset's asynchronous
+clear of select_a and the legs restarts the core on pll_b.
+
+The
 leg flops, their synchronizers and the status flops are cleared
 asynchronously by ``rst_core_n`` and are not scanned, because a leg whose PLL
 is stopped cannot be cleared synchronously (design review, DR4).
 
 A switch changes select_a at a core_clk edge. The old leg's enable falls two
 to three cycles of the old clock later, and its gate closes half an old period
-after that. The new leg sees the closed status after two to three of its own
+after that. The new leg sees the closed status after one to two of its own
 cycles, and its enable rises two cycles later. The gate then opens at the next
 falling edge, so the first new rising edge follows one new period after the
 enable. From the last old rising edge, the pause to the first new one is half
@@ -647,22 +683,92 @@ an old period plus four to five new periods:
 
 ``clk_core_out`` pauses with it.
 
-The cells then distort the duty cycle. In every non-inverting stage the
-falling edge is slower than the rising one, so each steady low phase of pll_a
-comes out shorter than half a period and each high phase longer. The timed
-mode-switch run (SDF of the run 13 layout, 1 fs) measures 326.5 ps low at the
-merge gate and 307.3 ps at ``clk_core_out`` at SS, and 336.0 ps at
-``clk_core_out`` at FF. The OR3 merge gate gives most of it, because its
-output falls through three PMOS devices in series (22 ps slower than it rises
-at SS, 12 ps at FF, each cell timed alone by ``make duty-cells``). With any distortion at all one of
-the two phases is under half a period, so the requirement's bound on core_clk
-pulses is met only for the pulses that the mux makes at a switch, and the
-steady phases are a known miss. An AND4x2 RVT cell in the pll_a leg, whose
-output rises through four NMOS devices in series, would take back 21.5 ps at SS
-and 9.5 ps at FF, and two of them would leave under 5 ps at both corners. Two cost
-about 100 ps of pll_a insertion at SS, against 75 ps of room under the 380 ps
-limit (305 ps in run 13), so one would fit and halve the distortion at SS. No
-such cell is in the layout.
+Duty cycle
+~~~~~~~~~~
+
+Every CMOS stage on the clock path moves its two edges by different amounts,
+so a phase that enters at half a period leaves longer or shorter. On ASAP7
+the pull-up is the weaker network, so an output rises more slowly than it
+falls, and a stage shortens the high phase where its output follows the clock
+and lengthens it where its output is inverted. The requirement that no
+core_clk pulse is shorter than half a pll_a period (354.61 ps) leaves no room
+for either, since the two phases of a period add up to exactly twice that.
+The figure that the design can reach is therefore the distortion that is left
+at the sinks, and we aim it at zero at both corners.
+
+In release 1.1 the pll_a path was the kit's pin buffer, an ICG, an OR3 merge
+gate and the tree. The OR3 is a NOR3 and an inverter in one cell, and its
+internal NOR3 rises through three PMOS devices in series, so its output falls
+late. At SS it added 27 ps to the high phase, the tree's seven or eight
+buffer stages 11 to 16 ps more at the register pins and 20 ps at
+``clk_core_out``, and the low phase came out at 307 to 313 ps (timed
+mode-switch run, run 16). At FF the figures were about half.
+
+The mux now does three things about it:
+
+* The merge gate is a NOR3 followed by an inverter, each a separate cell
+  (``dfe_clock_or``). The NOR3's slow rise lengthens the phase that the
+  inverter then shortens by about as much, so the merge gate itself leaves
+  a few ps (6 ps short at SS and 3 ps at FF on the layout of run 17) and
+  costs 6 ps of insertion against the OR3.
+* The pll_a leg has a trim cell between its clock gate and the merge gate
+  (``dfe_duty_trim``), an AND3 with its A and B inputs tied high and the
+  clock on C. Its rise is slower than its fall by about 9 ps at SS and 5 ps
+  at FF, which shortens the high phase by what the tree adds. The other legs get no trim, because
+  their phases are at least 678 ps long.
+* The cells of the mux's clock path keep the flavor and size that were chosen
+  by their measured edges: ICGx3 L in the pll_a and pll_b legs, ICGx3 SL in
+  the scan leg, AND3x1 SL, NOR3x2 SL and INVx6 SL. The layout sets them and
+  repair does not touch them, since a resized cell moves the balance.
+
+The choice was made on the chain from the ``clk_pll_a`` port to the core
+tree's root buffer, each candidate timed alone at SS and FF with the wire
+loads of the release 1.1 layout (``make duty-designs``). The tree's own share
+comes from the routed layout (``make duty-stages``). Three designs were
+worked out:
+
+=========================================== ============= ============= ==========
+Design                                      Left at SS    Left at FF    Insertion
+=========================================== ============= ============= ==========
+Release 1.1, OR3x4 SL merge                 +39 to +47    +18 to +22    0
+(a) NOR3x2 SL and INVx6 SL merge            +11 to +20    +4 to +7      +6
+(a2) Inverted legs into a NAND3x1 SL merge  -10 to -1     -4 to -1      +42
+(b) OR3 kept, two AND4x2 R in the pll_a leg -14 to -5     -8 to -4      +110
+(c) OR3 kept, BUFx6f SL tree                +35 to +41    +16 to +21    +10
+Built: (a) and an AND3x1 SL trim on pin C   +0 to +9      -1 to +2      +38
+=========================================== ============= ============= ==========
+
+Figures are ps of high phase above half a period, from the register pins to
+``clk_core_out``, and insertion is ps at SS against release 1.1. Each is the
+chain's figure plus the tree's share on the release 1.1 layout (11 to 16 ps
+at the register pins and 20 ps at ``clk_core_out`` at SS, 6 to 9 ps at FF),
+except release 1.1 itself, which is the timed run's. Design (b) keeps the OR3
+and takes its distortion back in the leg, as the estimate of release 1.1
+proposed. One AND4x2 R leaves the merge gate at +0.1 ps, but the tree's share
+stays, and two overshoot at 110 ps of insertion, which breaks the 380 ps limit
+(328 ps in run 16). Design (c) takes the buffer that adds least at tree loads
+(BUFx6f SL, 3.2 ps a stage at SS against 4.7 to 7.4 for the others). Inverter
+pairs do no better than buffers, because the second inverter sees the first
+one's slow rise, and at FF every buffer adds under 1 ps. The tree builder
+takes only buffers, so (c) can take about a third off the tree's share at SS
+and nothing off the merge gate. Design (a2) puts an inverter behind each leg
+gate and merges with a NAND3, whose slow rise now shortens the high phase. It
+overshoots by the tree's spread at SS and costs every leg 42 ps, so the scan
+clock's insertion would break its limit. The built design uses (a) for the
+merge gate of every leg and the trim in the pll_a leg alone, which fits the
+insertion limit and leaves the least at both corners.
+
+On its own layout (run 17, trial 2) the tree's share came out smaller than
+on release 1.1's, and the timed run measured the built design at -2.9 to
++4.6 ps at the watched registers and +5.3 ps at ``clk_core_out`` at SS, and
+within 0.4 ps of half a period at every one of them at FF. An AND3x1 L on pin
+A (trial 1) took about 4 ps too much at SS. The tree's share differs between
+gated and ungated sinks by about 8 ps at SS, so the trim leaves a few ps of
+either sign, and one of the two phases stays under half a period. The merge
+gate's own output keeps the trim's share, about 11 ps at SS and 6 ps at FF,
+because the trim lies ahead of it, and the trim cannot move behind it without
+adding its delay to the scan clock's insertion. The timed mode-switch run on
+each release's layout gives its figures (run 18 for release 1.2).
 
 select_a is a core_clk flop in the sequencer that ``rst_core_n`` clears
 asynchronously to 0, so the block always starts on pll_b (design review, DR3).
@@ -675,7 +781,9 @@ Mode requests come from CONTROL:
   the deframer runs at 320 Msps.
 
 A request stays pending until a slot edge in every case, also while the lanes
-are restarting or priming. With no lane enabled there is no slot edge, and a
+are restarting or priming. The request is the level of the mode bit, so of two
+writes before a slot edge the last counts, and writing back the current mode
+withdraws a pending request. With no lane enabled there is no slot edge, and a
 mode request waits.
 
 For W to N only samples read while the lanes run are counted, and a restart
@@ -745,7 +853,8 @@ Mode  Clocks                                   Case analysis                    
 ===== ======================================== ================================= ============
 w     all but scan_clk, core_clk from pll_a    test_mode 0, scan_en 0, legs a    709 ps
 n     all but scan_clk, core_clk from pll_b    test_mode 0, scan_en 0, legs b    1356 ps
-shift scan_clk, pll_a and pll_b for the legs   test_mode 1, scan_en 1            10 ns
+shift scan_clk, pll_a and pll_b for the legs   test_mode 1, scan_en 1, PLL legs  10 ns
+                                               off
 ===== ======================================== ================================= ============
 
 Setup uncertainty is 3 % of each period and hold uncertainty 8 ps, with 5 %
@@ -780,7 +889,10 @@ Reset alone     Clears                                           Effect on the r
 =============== ================================================ =====================================================
 
 A FIFO is flushed as a whole while either side is in reset, and each side sees
-the other's reset through a two-stage synchronizer. While the write side sees
+the other's synchronized domain reset through a two-stage synchronizer. The
+write side takes up to two dfr_clk cycles to see a core reset, and the words
+that it writes in those cycles are flushed without being counted, at most two
+a stream at each assertion of ``rst_core_n``. While the write side sees
 the read side in reset it drops and counts offered samples. After
 ``rst_dfr_n`` the read side leaves its flush before the first new word can
 reach it, because the reset and the write pointer cross through synchronizers
@@ -799,7 +911,12 @@ No port accepts a transfer while the logic behind it is in reset:
   are released, and a write may then be carried out twice.
 
 Because the mux legs are cleared, core_clk gives no new edge while
-``rst_core_n`` is low. The core domain then sees exactly two clocked reset edges after the
+``rst_core_n`` is low. The clear is asynchronous to the running PLL, so the
+pulse that is under way when ``rst_core_n`` falls can be cut short, on
+``clk_core_out`` too. The FFT engine must therefore share ``rst_core_n``. At the
+first ``clk_core_out`` edge after the release the cycle that was under way
+when the reset came ends, as the Interface notes (Resets at the ports)
+describe, and ``fft_valid`` is low from that edge on. The core domain then sees exactly two clocked reset edges after the
 release, and a lane whose enable was off before the reset sees only the second
 (its clock gate opens after the enable is reset on). Every core flop must
 therefore take its reset in one edge.
@@ -817,8 +934,10 @@ Reset           Seen by                                 Two cycles     Minimum
 =============== ======================================= ============== ==========
 
 For ``rst_dfr_n`` the doubled figure (6.25 ns) is rounded up to 10 ns, which
-also leaves the read side two pll_b edges after a mode-switch pause
-(10 - 4.1 = 5.9 ns, more than 2 x 1.356 ns). The lengths hold with every clock
+also leaves the read side two core edges when a mode-switch pause falls inside
+the pulse. The longest pause is 7.1 ns, from W to N, and leaves 2.9 ns of
+pll_b, more than 2 x 1.356 ns. From N to W the pause is at most 4.2 ns and
+leaves 5.8 ns of pll_a. The lengths hold with every clock
 that must see the reset running. The mux legs and the reset synchronizers are
 cleared asynchronously and need no clock. Resets may be asserted and released
 in any order.
