@@ -136,7 +136,7 @@ clean:
 # (exit 0) while every failure is listed in signoff/pending or tb/pending.
 SIGNOFF = signoff run signoff/marshfield_dfe.toml
 
-.PHONY: bench mutants early routed layout-checks test signoff readme-picture
+.PHONY: bench mutants early routed layout-checks test signoff
 
 bench:
 	$(SIGNOFF) --only lock,design,bench --out build/signoff/bench
@@ -194,11 +194,6 @@ signoff: $(LAYOUT_DIR)/final.gds
 	    numerology-pairs-ready numerology-pairs-ready-case numerology-pairs-headroom farrow-time farrow-time-case \
 	    farrow-queue-case)
 	@$(MAKE) own-checks-summary
-
-# The README's picture is the routed layout, shrunk (ImageMagick).
-readme-picture: $(LAYOUT_DIR)/final.png
-	mkdir -p doc/images
-	convert $< -resize 360x -colors 32 -strip doc/images/final.png
 
 # SIMULATION, EQUIVALENCE AND LAYOUT FIGURES
 include tools/sim.mk
