@@ -6,8 +6,32 @@ RF deframer and the FFT engine of the modem top. The deframer port is on the
 west edge, the FFT port and ``clk_core_out`` on the east edge, and the
 register port, clocks, resets and scan on the south edge. Ports, registers and
 the software sequences are in the Interface notes. Every figure below is from
-run 16, the release run of release 1.1 on the layout that ``make flow`` builds
+run 18, the release run of release 1.2 on the layout that ``make flow`` builds
 at the release commit, unless it says otherwise.
+
+Changes in release 1.2
+----------------------
+
+Release 1.2 changes the core clock's path through the clock mux so that the
+duty cycle of core_clk stays close to half a period (Specification, Duty
+cycle). For the modem top:
+
+* The die, every pin and the pin order are still those of release 1.0, held
+  by the sign-off's frozen check. No register, port, latency or software
+  sequence changed.
+* ``clk_core_out``'s steady phases in mode W now lie between 348.9 and 360.3
+  ps at SS and between 354.1 and 355.1 ps at FF (release 1.1: 307.2 and
+  402.1 ps at SS). The block's registers see 350.4 to 358.8 ps at SS and 354.0
+  to 355.2 ps at FF.
+* The pll_a path gained about 40 ps of insertion at SS (369.3 ps to the
+  latest register in mode w against 328.4), and ``clk_core_out`` moved with
+  it, 10.9 ps from the mean of the FFT port flops at SS. Every clock's
+  insertion is now under 380 ps, scan_clk's in shift included (372.8 ps).
+* The Interface notes (Stopped clocks and test mode) now state how test mode
+  is entered and left (all three resets low for 20 ns after ``test_mode``
+  changes), that stopped clocks stop low, that PLL A stops only in mode N, and
+  how many words a core reset flushes uncounted.
+* The views under ``views/`` were rebuilt from the new layout.
 
 Changes in release 1.1
 ----------------------
@@ -40,12 +64,16 @@ Clocks
 * ``clk_pll_a`` may be stopped in FR1-only operation. It must be running and
   stable before software requests mode W, because a request for W with PLL A
   stopped stops the core clock until ``rst_core_n``.
-* The FFT engine must be clocked from ``clk_core_out``. That clock pauses for
-  a few nanoseconds at every mode switch and stops while ``rst_core_n`` is
-  low. The mux gives no pulse shorter than the running clock's steady phases,
-  but in mode W the steady low phase at ``clk_core_out`` is 307.3 ps at SS and
-  336.0 ps at FF, under half a pll_a period, from the duty-cycle distortion of
-  the merge gate and the tree (timed mode-switch run, run 13).
+* The FFT engine must be clocked from ``clk_core_out`` and share
+  ``rst_core_n``. That clock pauses for a few nanoseconds at every mode
+  switch and stops while ``rst_core_n`` is low, and the pulse under way when
+  the reset falls can be cut short. The mux gives no pulse shorter than the
+  running clock's steady phases. In mode W the steady phases at
+  ``clk_core_out`` are 348.9 ps (low) and 360.3 ps (high) at SS, 354.1 and
+  355.1 ps at FF, so the low phase at SS is 5.7 ps under half a pll_a period
+  (timed mode-switch run, run 18).
+* Every clock that stops, stops low, and PLL A stops only in mode N
+  (Interface notes, Stopped clocks and test mode).
 * ``test_mode`` puts scan_clk on every tree and releases the reset
   synchronizers. It must be low in functional operation, and ``clk_scan`` is
   tied low.
@@ -57,23 +85,25 @@ top. Skew is the spread of the arrivals within one clock.
 ============== ======= ============= ============= ============= =============
 Clock pin      Mode    Tree          Insertion SS  Insertion FF  Skew SS
 ============== ======= ============= ============= ============= =============
-``clk_pll_a``  w       core          312.8 ps      199.0 ps      22.9 ps
-``clk_pll_b``  n       core          309.7 ps      197.9 ps      21.4 ps
-``clk_dfr``    w, n    deframer      378.5 ps      215.2 ps      11.9 ps
-``clk_cfg``    w, n    register port 374.5 ps      203.5 ps      14.7 ps
-``clk_scan``   shift   all three     383.3 ps      212.9 ps      23.3 ps
+``clk_pll_a``  w       core          353.4 ps      226.8 ps      23.0 ps
+``clk_pll_b``  n       core          325.0 ps      207.0 ps      19.4 ps
+``clk_dfr``    w, n    deframer      358.4 ps      206.8 ps      10.5 ps
+``clk_cfg``    w, n    register port 368.6 ps      200.1 ps      11.2 ps
+``clk_scan``   shift   all three     372.8 ps      201.7 ps      33.1 ps
 ============== ======= ============= ============= ============= =============
 
-The core tree's figures count from the PLL pin through the clock mux. In shift
-the three trees run on ``clk_scan``, and the skew given is that of all three
-together. Its insertion at SS is 3.3 ps over the specification's 380 ps, since
-the deframer and register-port trees are padded to the core tree's arrival
-under scan_clk, and stays listed. The Liberty models give the insertion of
-each clock pin at TT as well.
+The core tree's figures count from the PLL pin through the clock mux, and the
+generated core_clk's latest register lies 369.3 ps after ``clk_pll_a`` at SS
+in mode w. In shift the three trees run on ``clk_scan``, and the skew given is
+that of all three together. The deframer and register-port trees are padded
+to stop about 10 ps short of the core tree's arrival under scan_clk, which
+keeps scan_clk's insertion under the specification's 380 ps (release 1.1:
+383.3 ps). The Liberty models give the insertion of each clock pin at TT as
+well.
 
 ``clk_core_out`` is a sink of the core tree with its own port buffer. The tree
-stage aims its edge at the mean edge of the FFT port flops, and it lies 9.7 ps
-from that mean at SS and 3.2 ps at FF (clock check, run 16).
+stage aims its edge at the mean edge of the FFT port flops, and it lies 10.9
+ps from that mean at SS and 6.9 ps at FF (clock check, run 18).
 
 FFT port timing
 ---------------

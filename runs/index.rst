@@ -28,6 +28,9 @@ Run  What                          Stage        WNS (ps)  TNS    Hold      Overf
 14   timing model against flat     hand-off     n/a       n/a    n/a       n/a       n/a    FFT port gap 33.6 -> 1.5 ps
 15   release 1.0                   sign-off     +2.8      0      +9.5 ps   0         0      SIGNOFF PASS, 69.5%
 16   release 1.1, Farrow timing    sign-off     +10.2     0      +7.4 ps   0         0      SIGNOFF PASS, 74.8%
+17a  duty cycle, trial 1 (L trim)  sign-off     +10.2     0      +9.2 ps   0         0      sinks 347.2 ps at SS
+17b  duty cycle, trial 2 (SL)      sign-off     -0.06     -0.06  +10.8 ps  0         0      slack miss, sinks 350.0 ps
+17c  duty cycle, trial 3 (margin)  sign-off     +9.1      0      +10.1 ps  0         0      the release 1.2 layout
 ===  ============================  ===========  ========  =====  ========  ========  =====  ==========================
 
 Records of the runs that decided something:
@@ -47,6 +50,7 @@ Records of the runs that decided something:
 * ``014-timing-model.rst``
 * ``015-release.rst``
 * ``016-release-1-1.rst``
+* ``017-duty-cycle.rst`` (runs 17a to 17c)
 
 ``signoff.csv`` holds the main figures of the last recorded sign-off run
 (``signoff run --record``), which the sign-off command compares later runs with.
