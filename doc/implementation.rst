@@ -237,8 +237,11 @@ merge gate and every branch one clock gate. Then:
   mean of 289 ps at the flops.
 * The stage reads the shift constraints and delays the deframer and
   register-port trees at their roots with BUFx2 until their mean under
-  scan_clk is at most 15 ps before the core tree's mean at the FFT port flops.
-  The aim has no lead, as derived below.
+  scan_clk is at most 25 ps before the core tree's mean at the FFT port flops
+  (a lead of -10 ps and a tolerance of 15 ps). The aim had no lead, as
+  derived below, until release 1.1's trees overshot the core tree and put
+  scan_clk's insertion in shift at 383.3 ps; release 1.2 stops them 10 ps
+  lower, at 372.8 ps (run 17).
 
 The small trees meet scan_clk at their test muxes, some 200 um from the south
 pin, while the core tree meets it at the scan leg beside the pin. That net is
@@ -283,7 +286,14 @@ Repair after the tree (``flow/cts_repair.tcl``), after global routing and on
 extracted wires after detailed routing (``flow/route.tcl``) reads modes w, n and
 shift as six scenes at SS and FF, so a hold buffer added for one mode is timed
 in the others. Ends that hold repair leaves behind get a BUFx2 in front of the
-pin, round by round. The margins are 0 for setup and 10 ps for hold.
+pin, round by round. The margins are 5 ps for setup and 10 ps for hold. The
+setup margin covers the router's timer, which read the FFT ready paths about
+2 ps better than the sign-off on a trial layout of release 1.2 (run 17).
+
+The cells on the core clock's path through the mux (leg gates, the pll_a
+trim, the merge gate's NOR3 and inverter) take the masters that the
+duty-cycle design chose (Specification, Duty cycle) before placement and are
+marked dont_touch, so that repair and the timing ECO leave them as they are.
 
 The clock check (``scripts/clock_check.tcl``, ``make clock_check``) extracts the
 routed database with the kit's rules and measures, one session per corner and
