@@ -6,16 +6,16 @@ marshfield_dfe,bench_throughput_n_gsps,1.4749
 marshfield_dfe,bench_throughput_w_gsps,2.8209
 marshfield_dfe,bench_workload_from_ns,2868
 marshfield_dfe,bench_workload_to_ns,6868
-marshfield_dfe,cell_area_um2,17137.7
+marshfield_dfe,cell_area_um2,17215.9
 marshfield_dfe,core_area_um2,39462.3
 marshfield_dfe,die_area_um2,41232.6
-marshfield_dfe,excepted_endpoints,1048
+marshfield_dfe,excepted_endpoints,1040
 marshfield_dfe,exceptions,52
-marshfield_dfe,hold_slack_ns,0.007403
+marshfield_dfe,hold_slack_ns,0.010125
 marshfield_dfe,max_delays_ns,18.6275
 marshfield_dfe,period_ns,0.709
-marshfield_dfe,power_mw,204.539
-marshfield_dfe,setup_slack_ns,0.010244
-marshfield_dfe,synth_cells,100451
-marshfield_dfe,timed_endpoints,134685
-marshfield_dfe,wire_length_um,524457
+marshfield_dfe,power_mw,204.766
+marshfield_dfe,setup_slack_ns,0.009126
+marshfield_dfe,synth_cells,102256
+marshfield_dfe,timed_endpoints,134679
+marshfield_dfe,wire_length_um,527732
