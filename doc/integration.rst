@@ -118,8 +118,10 @@ the tester drives the port, and it is timed against the core clock's mean
 arrival there.
 
 The worst FFT port paths of run 13 and the other named risks are in its run
-record (``runs/013-release.rst``), and run 16's worst path is the same one, at
-+10.2 ps (``runs/016-release-1-1.rst``). ``fft_ready`` into the egress hold enables
+record (``runs/013-release.rst``), and run 18's worst path is the same one, at
++9.1 ps (``fft_ready[1]`` into the egress, ``runs/018-release-1-2.rst``). The
+FFT port's worst hold at FF is +30.0 ps (``fft_data[7]``, modes w and n), with
+``clk_core_out`` moved by the new mux cells together with the tree. ``fft_ready`` into the egress hold enables
 is the tightest path of the block in mode w at SS.
 
 Port budgets
@@ -180,7 +182,7 @@ Power and supply
 
 The supply pins are ``VDD`` and ``VSS`` on M9 (20 and 21 stripes). The specification holds the block's static IR drop within 3% per
 rail at SS, with every M9 pin shape taken as an ideal source. The block drops
-1.63% on VDD and 1.56% on VSS (run 16). The modem top adds its own grid drop on top of that, so the top's
+1.63% on VDD and 1.57% on VSS (run 18). The modem top adds its own grid drop on top of that, so the top's
 budget must leave room for both.
 
 Power per mode, from ``make power-modes`` on the release layout with the
@@ -197,16 +199,16 @@ estimates.
 ====== ========= ========= ========= ========= ==========
 Mode   Activity  SS (mW)   TT (mW)   Clock SS  Leakage SS
 ====== ========= ========= ========= ========= ==========
-w      workload  223.1     238.4     15.4      4.2
-w      idle      69.7      69.0      1.6       4.0
-n      workload  147.9     155.1     8.2       4.3
-n      idle      68.6      67.7      0.9       4.0
+w      workload  223.3     238.7     15.8      4.3
+w      idle      69.8      69.1      1.6       4.1
+n      workload  148.1     155.3     8.5       4.4
+n      idle      68.6      67.7      1.0       4.1
 ====== ========= ========= ========= ========= ==========
 
-Release 1.0 gave 216.9 mW for mode w's workload at SS, and 145.5 mW for mode n
-scaled from mode w's activity. The sign-off's own power check gives 204.5 mW
-at SS for mode w, averaged over the whole workload run, reset and set-up
-included.
+Release 1.1 gave 223.1 mW for mode w's workload at SS and 147.9 mW for mode
+n, release 1.0 216.9 mW for mode w. The sign-off's own power check gives
+204.8 mW at SS for mode w, averaged over the whole workload run, reset and
+set-up included.
 
 Scan
 ----
@@ -268,8 +270,9 @@ any other reference.
 
 With both corrections every port slack of the models lies within the check's
 tolerance of flat timing, in every mode and corner (``make handoff-checks`` on
-the run 16 layout). The largest gap is 49.85 ps on ``cfg_rdata[2]`` setup in
-modes w and n at SS, against 50 ps (47 ps on the run 13 layout). The register-port budgets are held to a register's clock
+the run 18 layout). The largest gap is 47.36 ps on ``cfg_ack`` setup in modes
+w and n at SS, against 50 ps (49.85 ps on ``cfg_rdata[2]`` on the run 16
+layout). The register-port budgets are held to a register's clock
 pin in the block, which the top sees as a fixed arrival without the shared
 part's credit, so the model is pessimistic there.
 

@@ -1,6 +1,148 @@
 Releases
 ========
 
+Release 1.2
+-----------
+
+Release 1.2 of ``marshfield_dfe`` is the same block on release 1.0's die, pins
+and pin order, with the core clock's path through the clock mux changed so
+that core_clk's duty cycle stays close to half a period, and with every
+clock's insertion under 380 ps again. The release run (run 18,
+``runs/018-release-1-2.rst``) was made from clean clones with empty build
+folders.
+
+What changed and why
+~~~~~~~~~~~~~~~~~~~~
+
+In release 1.1 the OR3 merge gate stretched every high phase by 27 ps at SS,
+and the tree added 11 to 20 ps more, so the steady low phases of pll_a came
+out at 307 to 316 ps against the requirement's 354.61 ps (timed mode-switch
+run, run 16). The merge gate is now a NOR3 and an inverter in separate cells,
+which nearly cancel, and an AND3 trim in the pll_a leg shortens the high phase
+by about what the tree adds. The mux cells keep the flavors and sizes chosen
+by their measured edges, which repair no longer changes (Specification, Duty
+cycle). The scan leg's gate became stronger and the deframer and register-port
+trees stop 10 ps short of the core tree under scan_clk, which brought scan_clk's
+insertion in shift from 383.3 ps back under 380 ps. Repair keeps 5 ps of setup
+margin, because the router's timer read the FFT ready paths about 2 ps better
+than the sign-off. Nothing changed at the pins, in the registers, in the
+latencies or in the software sequences. The Interface notes gained the rules
+for test mode and stopped clocks that the fifth design review asked for
+(Integration notes, Changes in release 1.2).
+
+The bench gained a case with a Farrow step below the input spacing and a FIFO
+backlog in corner_cases, which catches three mutants that release 1.1's bench
+let survive. ``make signoff`` now runs every own check to its end and closes
+with a summary against ``signoff/pending``, and the starting utilization is a
+check of its own that fails (``make starting_utilization``).
+
+The runs that show it are in run 17 (cause by stage, the designs, three trial
+layouts) and run 18 (the release run).
+
+Figures against release 1.1
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Both from clean clones: release 1.1 from run 16, release 1.2 from run 18.
+
+=================================== ===================== =====================
+Figure                              Release 1.1           Release 1.2
+=================================== ===================== =====================
+Cells synthesized                   100,451               102,256
+Cell area routed                    17,138 um2            17,216 um2
+Utilization routed                  74.8%                 75.0%
+Setup, w SS                         +10.2 ps              +9.1 ps
+Hold, worst (FF)                    +7.4 ps (shift)       +10.1 ps (shift)
+Power, w workload SS (with macros)  223.1 mW              223.3 mW
+Power, n workload SS (with macros)  147.9 mW              148.1 mW
+Static IR drop VDD / VSS            1.63% / 1.56%         1.63% / 1.57%
+Insertion core w / dfr / cfg        328.4 / 378.5 /       369.3 / 358.4 /
+                                    374.5 ps              368.6 ps
+Insertion scan_clk in shift         383.3 ps (miss)       372.8 ps
+Skew core / shift trees             18.1 / 23.3 ps        16.2 / 33.1 ps
+``clk_core_out`` offset SS / FF     9.7 / 3.2 ps          10.9 / 6.9 ps
+SLVT share                          16.8%                 17.3%
+Mutants caught                      27 of 30, 19 of 20    29 of 30, 20 of 20
+Shortest phase, registers, SS / FF  311.0 / 333.5 ps      350.4 / 354.0 ps
+Shortest phase, clk_core_out        307.2 / 336.1 ps      348.9 / 354.1 ps
+Shortest phase, merge gate          326.2 / 341.2 ps      343.3 / 348.9 ps
+=================================== ===================== =====================
+
+The core insertion in mode w rose by 41 ps, the trim and the merge gate's two
+cells, and stays under the 380 ps limit with 10.7 ps to spare. The worst
+setup path is still ``fft_ready`` into the egress hold enables. No
+uncertainty, derate or budget was changed.
+
+Verdicts of the release run
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+All in one clean clone with an empty build folder, in this order.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Command
+     - Verdict
+   * - ``make signoff SIGNOFF_ARGS=--record`` (commit ``3660bcd``), first
+       start
+     - stopped: the machine ended the sign-off run for memory while the
+       landing check ran beside it, after 19 checks had passed. make
+       signoff went on to its own checks, which were stopped by hand, and
+       was started again with nothing beside it.
+   * - ``make signoff SIGNOFF_ARGS=--record``, in the same clone, which
+       rebuilt nothing (134 minutes)
+     - SIGNOFF PASS, 30 checks (frozen, rebuilt 14 of 14, faults 11 of 11,
+       mutants, coverage and goals among them; lock, antenna, levels and
+       record not applicable), record written. Own checks: 18 of 22 passed;
+       failed the listed starting utilization, timed mode-switch run and
+       headroom pairs, and the unlisted clock check cases, whose late-trunk
+       case stopped on the dont_touch merge gate (fixed in ``a55cd60``; the
+       check then refused both cases on the same layout). Exit 2.
+   * - ``make handoff``
+     - nothing to be done
+   * - ``signoff run signoff/marshfield_dfe.toml --release`` (commit
+       ``700721c``, the record committed; 72 minutes)
+     - SIGNOFF PASS: 31 checks, frozen (3 of 3), rebuilt (14 of 14), faults
+       (11 of 11), goals and record (22 of 22) among them; lock, antenna and
+       levels not applicable
+
+``make handoff-checks`` (largest gap 47.36 ps on ``cfg_ack`` setup, against
+50 ps) and ``make handoff-cases`` (three bad views refused) passed on the same
+clone. The landing check (``.ci/run``) passed on a clean clone of commit
+``e20a6b9`` with an empty ``HOME`` in 49 minutes, with the first sign-off run
+beside it.
+
+What stays open
+~~~~~~~~~~~~~~~
+
+Each is listed in ``signoff/pending`` with its figure.
+
+* The timed mode-switch run: no watched point keeps both phases at half a
+  pll_a period. The shortest phases are 350.4 ps at the registers, 348.9 ps at
+  ``clk_core_out`` and 343.3 ps at the merge gate at SS, 354.0, 354.1 and
+  348.9 ps at FF. The trim sits ahead of the merge gate, whose own output
+  keeps its share, and the ungated tree adds about 4 ps more than the gated
+  branches at SS (run 18).
+* Ready raised only when the FIFOs hold 56 words (W) or 57 (N) overflows them
+  as the lanes resume reading, for every switch pair.
+* The starting utilization of the netlist on release 1.0's outline is 72.0%
+  against 62%.
+* Mutant 28 survives; a property proof shows that the value it changes is
+  never read.
+* The rules for test mode and stopped clocks that the fifth review added
+  (Interface notes) have no simulation of their own.
+
+Building releases 1.0 and 1.1
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each earlier release stays buildable from its own commit. In a clone checked
+out at commit ``fac6703`` (release 1.1) or ``4fc22f5`` (release 1.0), for
+example ``git worktree add ../release-1.1 fac6703``, ``make signoff`` rebuilds
+that release's layout, views and sign-off, and ``make flow`` alone gives its
+layout. Note that release 1.1's ``make signoff`` stops at its first failing
+own check (the shift insertion), and that release 1.0's routed DEF is the
+source of the frozen start that releases 1.1 and 1.2 keep (``make
+frozen-start FROZEN_SOURCE_DEF=...``).
+
 Release 1.1
 -----------
 

@@ -31,6 +31,7 @@ Run  What                          Stage        WNS (ps)  TNS    Hold      Overf
 17a  duty cycle, trial 1 (L trim)  sign-off     +10.2     0      +9.2 ps   0         0      sinks 347.2 ps at SS
 17b  duty cycle, trial 2 (SL)      sign-off     -0.06     -0.06  +10.8 ps  0         0      slack miss, sinks 350.0 ps
 17c  duty cycle, trial 3 (margin)  sign-off     +9.1      0      +10.1 ps  0         0      the release 1.2 layout
+18   release 1.2, duty cycle       sign-off     +9.1      0      +10.1 ps  0         0      SIGNOFF PASS, 75.0%
 ===  ============================  ===========  ========  =====  ========  ========  =====  ==========================
 
 Records of the runs that decided something:
@@ -51,6 +52,7 @@ Records of the runs that decided something:
 * ``015-release.rst``
 * ``016-release-1-1.rst``
 * ``017-duty-cycle.rst`` (runs 17a to 17c)
+* ``018-release-1-2.rst``
 
 ``signoff.csv`` holds the main figures of the last recorded sign-off run
 (``signoff run --record``), which the sign-off command compares later runs with.
