@@ -109,7 +109,8 @@ All in one clean clone with an empty build folder, in this order.
 50 ps) and ``make handoff-cases`` (three bad views refused) passed on the same
 clone. The landing check (``.ci/run``) passed on a clean clone of commit
 ``e20a6b9`` with an empty ``HOME`` in 49 minutes, with the first sign-off run
-beside it.
+beside it, and on a clean clone of the release commit in 44 minutes alone,
+over the 30 minutes that CI aims at.
 
 What stays open
 ~~~~~~~~~~~~~~~
