@@ -30,16 +30,16 @@ read_lef $platform/lef/fakeram_256x64.lef
 
 # CELL CHOICE
 # DFFHQx4 and DFFLQx4 have no scan twin, so every register maps to DFFHQN and the
-# scan stage can swap it for SDFH in place. The xp and x1p sizes are kept out for
-# pin access, as in the kit's own flow.
-set_dont_use {*DFFHQx4* *DFFLQx4* SDF* ICG* *x1p*_ASAP7* *xp*_ASAP7* DHL* DLL*}
+# scan stage can swap it for SDFH in place. The small xp and x1p sizes are allowed
+# for area, as in the layout's repair, but the delay cells are left to hold repair.
+set_dont_use {*DFFHQx4* *DFFLQx4* SDF* ICG* DHL* DLL* HB*xp67*}
 
 # Leakage weight of the fast flavors, which holds SLVT under the Vt plan's share.
 set_layout_estimate -figures [list leak_price $::env(SYNTH_LEAK_PRICE)]
 
 # REGISTERS
-set_register_policy keep
-set_keep_registers
+# Registers that are constant or equal from reset on may go or be joined. The
+# equivalence check proves the result against the RTL.
 set_design_rules -same_polarity
 
 # DESIGN
