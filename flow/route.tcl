@@ -16,7 +16,11 @@ report_scenes
 # REPAIR ON GLOBAL ROUTES
 repair_design -slew_margin $slew_margin
 repair_timing -setup -setup_margin $setup_margin
+# Hold repair may use the kit's delay cells, which the other repairs keep out with
+# the small sizes, so that a hold fix takes one cell where it took several buffers.
+unset_dont_use $hold_delay_cells
 repair_timing -hold -hold_margin $hold_margin
+set_dont_use $hold_delay_cells
 pad_hold_ends $hold_pad_cell 2
 detailed_placement
 check_placement

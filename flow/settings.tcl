@@ -4,7 +4,7 @@ set vt_flavors {R L SL}
 set macro_cells {fakeram_256x64 fakeregfile_64x64}
 # Releases of the kit's Liberty files, by cell group
 set library_releases {SEQ 220123 INVBUF 220122 SIMPLE 211120 AO 211120 OA 211120}
-set dont_use_cells {*DFFHQx4* *DFFLQx4* *x1p*_ASAP7* *xp*_ASAP7*}
+set dont_use_cells {*DFFHQx4* *DFFLQx4* HB*xp67_ASAP7*}
 
 # FLOORPLAN
 set start_utilization 0.62
@@ -77,6 +77,7 @@ set tree_lead -10                     ;# ps, small trees' aim past the core tree
 # REPAIR AFTER THE TREE
 set hold_margin 10                    ;# ps
 set hold_pad_cell BUFx2_ASAP7_75t_R
+set hold_delay_cells [lmap size {1 2 3 4} { format HB%dxp67_ASAP7_75t_R $size }]
 
 # TIMING ECO ON THE ROUTED DATABASE
 set eco_guard 10                      ;# ps, late paths of mode w at SS within this get SLVT cells
