@@ -66,9 +66,11 @@ define sim_refuse
 	fi
 endef
 
-.PHONY: netsim four-state four-state-plls four-state-pll-a-low four-state-cases scan-shift scan-shift-cases mode-switch-netlist mode-switch-netlist-cases
+.PHONY: netsim four-state four-state-plls four-state-pll-a-low four-state-cases scan-shift scan-shift-cases mode-switch-netlist mode-switch-netlist-cases \
+    test-mode test-mode-cases pll-a-stop pll-a-stop-cases pll-b-release pll-b-release-cases
 
-netsim: four-state four-state-cases scan-shift scan-shift-cases mode-switch-netlist mode-switch-netlist-cases
+netsim: four-state four-state-cases scan-shift scan-shift-cases mode-switch-netlist mode-switch-netlist-cases \
+    test-mode test-mode-cases pll-a-stop pll-a-stop-cases pll-b-release pll-b-release-cases
 
 # FOUR-STATE START
 FOUR_STATE = tb/netlist/four_state_tb.sv $(SIM_NETLIST) $(NETLIST_MODELS) --top four_state_tb
@@ -127,3 +129,47 @@ mode-switch-netlist: $(SIM_OUT)/flavors.sv
 # A clock gate without its latch cuts the leg clock short when the enable falls after a rising edge.
 mode-switch-netlist-cases: $(SIM_OUT)/flavors.sv
 	$(call sim_refuse,mode-switch-netlist-cases,icg_without_latch,$(filter-out model/cells/ICGx1_ASAP7_75t_R.v,$(MODE_SWITCH)) tests/cases/icg_without_latch.v,mode_switch_netlist)
+
+# TEST MODE AND STOPPED CLOCKS
+# The rules of the Interface notes (Stopped clocks and test mode). The reset bench reuses the
+# phase meter of core_clock_monitor.sv, read as a library.
+RESET_RULES = tb/netlist/reset_rules_tb.sv $(SIM_NETLIST) $(NETLIST_MODELS) -v tb/netlist/core_clock_monitor.sv \
+    --top reset_rules_tb
+
+# From the four-state start into test mode, a shift, out by the rule, mode N; then in and out
+# again from mode N. Every change after the power-up entry cuts a pulse at both test muxes.
+test-mode: $(SIM_OUT)/flavors.sv
+	$(call sim_pass,test-mode,test_mode,$(RESET_RULES) +run=test_mode)
+
+# Each case breaks the rule at the first exit, from the four-state start that stands for the
+# shift's arbitrary values. rst_core_n high across it: select_a and the core stay unknown, so
+# core_clk and the control outputs are unknown and no register access is acknowledged.
+# rst_core_n released 10 ns before it: the scan leg takes its request again and opens beside
+# the pll_b leg. rst_dfr_n high across it: DROP and EVENTS read unknown. rst_cfg_n high across
+# it: the register port and, through its transfers, the core stay unknown. The breaches
+# dfr_reset_early, cfg_reset_early, resets_short and enter_resets_off of the bench show no bad
+# outcome in this zero-delay run (only pulses cut by test_mode, which the run notes).
+test-mode-cases: $(SIM_OUT)/flavors.sv
+	$(call sim_refuse,test-mode-cases,test_mode_core_reset_off,$(RESET_RULES) +run=test_mode +breach=core_reset_off,test_mode)
+	$(call sim_refuse,test-mode-cases,test_mode_core_reset_early,$(RESET_RULES) +run=test_mode +breach=core_reset_early,test_mode)
+	$(call sim_refuse,test-mode-cases,test_mode_dfr_reset_off,$(RESET_RULES) +run=test_mode +breach=dfr_reset_off,test_mode)
+	$(call sim_refuse,test-mode-cases,test_mode_cfg_reset_off,$(RESET_RULES) +run=test_mode +breach=cfg_reset_off,test_mode)
+
+# rst_core_n asserted, PLL B stopped low and started again before the release.
+pll-b-release: $(SIM_OUT)/flavors.sv
+	$(call sim_pass,pll-b-release,pll_b_release,$(RESET_RULES) +run=pll_b_release)
+
+# PLL B still stopped at the release: the core never starts and the register port gives no acknowledge.
+pll-b-release-cases: $(SIM_OUT)/flavors.sv
+	$(call sim_refuse,pll-b-release-cases,pll_b_stopped_at_release,$(RESET_RULES) +run=pll_b_release +breach=pll_b_stopped,pll_b_release)
+
+# The mode-switch run with PLL A stopped low in mode N, after software reads STATUS showing it,
+# and started again before the request for W, beside the core clock monitor.
+PLL_A_STOP = $(MODE_SWITCH) tb/netlist/pll_a_stop.sv --top pll_a_stop
+
+pll-a-stop: $(SIM_OUT)/flavors.sv
+	$(call sim_pass,pll-a-stop,pll_a_stop_n,$(PLL_A_STOP) +pll_a_stop=n)
+
+# PLL A stopped in mode W: core_clk stops.
+pll-a-stop-cases: $(SIM_OUT)/flavors.sv
+	$(call sim_refuse,pll-a-stop-cases,pll_a_stop_w,$(PLL_A_STOP) +pll_a_stop=w,pll_a_stop)
