@@ -477,8 +477,11 @@ run 17.
      - medium
      - Test mode is entered and left with all three resets asserted, each
        held for at least 20 ns after ``test_mode`` changes.
-     - the specification's rule; no run asserts ``rst_dfr_n`` at a
-       test_mode exit.
+     - test-mode (all three resets across each test_mode change, held 25
+       ns after it); test-mode-cases refuses ``rst_dfr_n`` high across the
+       exit (DROP and EVENTS unknown). With ``rst_core_n`` held the read
+       side is reset too, and no zero-delay run shows this case: all three
+       released 5 ns after the exit pass.
    * - 3
      - The pause's steps added up to half an old period and five to six
        new ones, against the formula's four to five.
@@ -493,7 +496,10 @@ run 17.
      - medium
      - The PLLs and the tester stop their clocks low. PLL A stops only in
        mode N, and PLL B runs at every release of ``rst_core_n``.
-     - powerup (``clk_pll_a`` held low).
+     - powerup (``clk_pll_a`` held low); pll-a-stop (PLL A stopped and
+       restarted in mode N) and its case (stopped in mode W: core_clk
+       stops); pll-b-release and its case (PLL B stopped at the release:
+       no core_clk, no acknowledge).
    * - 5
      - select_a was called a scanned flop and an asynchronously cleared
        one, which ASAP7's scan flop cannot be.
@@ -506,7 +512,9 @@ run 17.
        reset is forced released, so the core resumes in its old state.
      - medium
      - Stated. ``rst_core_n`` is asserted in test mode only to leave it.
-     - the specification's rule.
+     - test-mode; test-mode-cases refuses ``rst_core_n`` high across the
+       exit (select_a and the core unknown) and released 10 ns before it
+       (the scan leg opens beside the pll_b leg).
    * - 7
      - After a shift only the core domain is reset, and the static test
        muxes of dfr_clk and cfg_clk can cut a pulse when ``test_mode``
@@ -515,7 +523,11 @@ run 17.
      - All three resets across every test_mode change (item 2). The bench's
        corner_cases run still enters and leaves test mode with the core
        running, to check the core clock mux alone.
-     - corner_cases (core clock mux).
+     - corner_cases (core clock mux); test-mode (counts the pulses that
+       the test muxes cut, all inside the resets; their effect cannot be
+       seen at zero delay); test-mode-cases refuses ``rst_dfr_n`` or
+       ``rst_cfg_n`` high across the exit (unknown DROP, EVENTS, register
+       port and core).
    * - 8
      - The test pin of the leg gates was not specified. Tied to
        ``scan_en`` it would open every leg in shift.
