@@ -208,3 +208,4 @@ include scripts/formal.mk
 include scripts/frozen.mk
 include scripts/own_checks.mk
 include scripts/pictures.mk
+include scripts/area.mk
