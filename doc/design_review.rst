@@ -447,7 +447,8 @@ clock mux, mode switch, duty cycle and resets) alone were read by a reviewer
 who worked cases through them at mode switches, test_mode entry and exit,
 resets, stopped PLLs and both corners, without the RTL, the constraints or
 the bench. Nothing was simulated for the review. The runs named are those of
-run 17.
+run 17, but for the netlist runs test-mode, pll-a-stop and pll-b-release,
+which release 1.3 added.
 
 .. list-table::
    :header-rows: 1
@@ -586,3 +587,77 @@ has its reset value at its input at the release; the trim and the merge gate
 lie ahead of every sink and add no skew; the pll_b and scan legs keep phases
 of at least 658 ps; the three reset lengths follow from their rule; and the
 read side leaves its flush before the first new word.
+
+Sixth review: area recovery of release 1.3
+------------------------------------------
+
+Release 1.3 keeps the RTL and changes how it is built (run 19): synthesis may
+use the kit's small cell sizes and remove or join registers that are constant
+or equal from reset on, and hold repair may use the kit's delay cells. Before
+the release layout was built, the requirements, a note of the three measures
+and the specification were read by a reviewer who had no part in them and
+who hunted for outputs that change at rate steps, mode and numerology
+switches, resets, backlogs and timing-advance words, and for hazards of the
+measures. The reviewer compared release 1.2's and the trial's netlists, timed
+the trial layout (run 19, trial b) in all six scenes and ran the four-state
+and scan-shift netlist runs. Random-start netlist runs, the mode-switch run
+and the sign-off were not run for the review.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 7 33 20
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1
+     - Synthesis mapped 107 of the 113 cells of the ``fft_ready[1]`` cone to
+       small sizes. On trial b, hold repair left 16 egress data pins for the
+       BUFx2 pads, whose 69 ps cost ``count[1]`` its setup in mode w at SS
+       (-21.8 ps after the trees). After the timing ECO, mode shift at FF
+       missed hold by 4.0 ps on ``read_pointer``.
+     - high
+     - Repair may use the small sizes, so that it can size those cells and
+       change their flavor (trial c), and only the delay cells stay out of
+       it. Trial c ends at +11.9 ps setup and +11.7 ps hold at sign-off.
+     - run 19, trial c; the release run's slack check.
+   * - 2
+     - A delay cell costs more setup per ps of hold than a BUFx2 (HB4xp67
+       105.8 / 49.7 ps at SS / FF, ratio 2.13, against 1.80), which matters
+       on paths that are tight both ways, such as the FFT ready paths.
+     - medium
+     - Hold repair picks the cell by its own costing, and on trial c it put
+       2,713 delay cells and kept BUFx2 for the 1,283 pads. The figure was
+       judged by the sign-off slack of the routed layout, not by a count by
+       pin class.
+     - the release run's slack check.
+   * - 3
+     - The note of the measures said that repair keeps the small sizes out,
+       while the flow's settings let repair use them, and every trial named
+       in the note had them out.
+     - medium
+     - One rule, written in the Implementation notes (Synthesis) and run as
+       written: repair may use them, the delay cells stay for hold repair.
+     - the release run, from a clean clone.
+   * - 4
+     - The scan chains now hold 2,696 to 2,697 flops with ten lockup
+       latches, while the integration notes gave 2,410 to 2,412 with eleven
+       and the specification about 2,000.
+     - low
+     - The integration notes take the lengths from the release layout's
+       chain file, and say that they change with the netlist.
+     - scan-shift on the release layout.
+
+The reviewer also checked these and found them to hold: the twenty registers
+that went are twelve constant carry-save bits of the Horner multipliers and
+eight bits of ``reciprocal_held`` that equal other bits in every table entry,
+whose power-up values reach ``fft_data`` only behind valid; every
+asynchronously cleared flop of the clock mux and the reset synchronizers and
+every synchronizer stage is kept, each first stage driving only its second;
+the fixed cells of the clock mux are unchanged; the four-state runs pass on
+both netlists; the chains are balanced; ``clk_core_out`` lies within a ps of
+the FFT port flops' mean on trial b; and no register of the timing-advance
+path changed.
+

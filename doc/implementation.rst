@@ -39,7 +39,10 @@ sites, so the core corner stays on both grids and the pins have room to reach
 the first rows.
 
 The south band is 14.04 um (52 rows). The four lane stripes share the rest,
-57.1 um each.
+57.1 um each. No region holds the shared units: the clock mux and the reset
+synchronizers are placed at their south pins, and the register port, register
+file and sequencer between the band and the middle of the die (run 19, trial
+d, for the fence that was tried and why it was not kept).
 
 Macros
 ------
@@ -135,6 +138,27 @@ straps. The macro grid keeps no halo, so the core straps still reach the rails
 of the rows next to each macro. ``check_power_grid`` passes on VDD and VSS
 after ``make pdn``. Static IR drop is not run in this flow; sign-off judges it.
 
+Synthesis
+---------
+
+Synthesis maps for the slow corner with every flavor of the kit, and the
+leakage weight of the fast flavors holds SLVT near the Vt plan's share. From
+release 1.3 on, two settings recover area with the RTL unchanged:
+
+* The small sizes (xp33 to xp67 and x1p5) may be used. The kit's own flow keeps
+  them out to ease congestion. Here the die is fixed and utilization falls with
+  them, and several functions (OAI221, AOI211, OAI211 and the like) exist only
+  in those sizes. The layout's repair may use them too, so that it can change
+  their flavor and size. Only the hold delay cells (HB1xp67 to HB4xp67) stay
+  out, and hold repair alone takes them.
+* Registers that are constant from reset on may go, and registers that are
+  equal from reset on may be joined. Release 1.2 kept every register of the RTL
+  by name. The equivalence check proves the netlist against the RTL with free
+  registers, and the sign-off's rtl and equiv checks prove it again.
+
+Run 19 derives both from a table of area by unit and kind, and gives the
+measures that were tried and not built.
+
 Scan
 ----
 
@@ -152,7 +176,8 @@ The chains are stitched after global placement (``flow/scan_stitch.tcl``):
   port), found by walking its clock net back through gates and buffers to the
   tree's root.
 * The core is swept in bands of 4.32 um from the south edge, west to east and
-  back, and the sweep is cut into eight runs of 2,026 or 2,027 flops.
+  back, and the sweep is cut into eight runs of equal length (2,696 or 2,697
+  flops in release 1.3).
 * A synchronizer's first stage is moved just ahead of its second stage, and no
   cut falls between them.
 * Within a run the deframer and register-port flops go first, so a chain
@@ -285,7 +310,9 @@ before the core tree with its old six delay buffers, so it now takes a seventh
 Repair after the tree (``flow/cts_repair.tcl``), after global routing and on
 extracted wires after detailed routing (``flow/route.tcl``) reads modes w, n and
 shift as six scenes at SS and FF, so a hold buffer added for one mode is timed
-in the others. Ends that hold repair leaves behind get a BUFx2 in front of the
+in the others. Hold repair may use the kit's delay cells (HB1xp67 to HB4xp67,
+RVT), so that one cell does the work of a string of buffers. The other repairs
+keep them out. Ends that hold repair leaves behind get a BUFx2 in front of the
 pin, round by round. The margins are 5 ps for setup and 10 ps for hold. The
 setup margin covers the router's timer, which read the FFT ready paths about
 2 ps better than the sign-off on a trial layout of release 1.2 (run 17).

@@ -980,8 +980,25 @@ at 1.5, the width is 162.216 um (3,004 sites of 0.054 um) and the height
 freeze an RTL change needs a reason from a report, a review or a failing test,
 written in its commit.
 
-* A band of about 14 um along the south edge holds the register port,
-  registers, sequencer, clock mux and reset synchronizers, beside their pins.
+The full-size design measures more than the plan's estimate. The netlist of
+release 1.3 has 89,281 instances (89,261 standard cells, 21,601 of them
+registers, and 20 macros) against the plan's 80,000, and 14,078 um2 of
+standard cells with every register at its scan flop's area against 12,700.
+On the fixed core it starts placement at 67.0%, not 62%. The difference came
+with the decimation-path fix of release 1.0 and the Farrow of release 1.1,
+whose storage and multipliers the function needs (run 19).
+
+* A band of about 14 um along the south edge holds the clock mux and the
+  reset synchronizers beside their pins. The register port, register file
+  and sequencer are not held there. The placer puts them at the middle of the
+  die's width just above the band, the register port nearest its south pins
+  and the register file and sequencer across the lane 3 and lane 2 stripes,
+  from where the configuration fans out to the four lanes. The
+  timing-advance pin registers sit at the middle of the east edge beside
+  their pins. A fence that held all three units in the band cost 5.1 ps of
+  routed setup in mode w at SS, 17 ps of skew between the trees in shift and
+  3.7% more wire, while their own paths keep at least 14 ps of slack
+  unfenced (run 19, trial d).
 * Above it are four lane stripes of (246 - 14) / 4 = 58 um, lane 0 at the
   north, each taller than an SRAM (42 um) with its halo.
 * In a stripe the data flows west to east. The register file sits flush with
@@ -1017,8 +1034,8 @@ the register and macro clock pins of its tree, in the early and in the late
 analysis, whichever is wider. The mux's own leg flops sit ahead of the tree and
 are reported apart. The farthest sink is about 330 um of wire from the clock
 pins, so the insertion delay is budgeted by stage: pin to mux 40 ps, mux 80 ps,
-trunk 120 ps, clock gate and branch 80 ps, leaves 60 ps. The mux sits at the
-centre of the south band and drives the trunk up the middle of the die to a
+trunk 120 ps, clock gate and branch 80 ps, leaves 60 ps. The mux sits in the
+south band near its clock pins and drives the trunk up the middle of the die to a
 balanced tree over the stripes. The root nets run at double spacing and at the
 next width that the kit's width table allows above the minimum (0.12 um on M4
 and M5, 0.16 um on M6 and M7), because twice the minimum width is not in that
@@ -1027,7 +1044,7 @@ clock-gate level on any branch. The lane and aligner gates head their
 branches, and their test enable is ``scan_en``.
 
 The dfr_clk tree runs up the west edge to the register files and write sides,
-and the cfg_clk tree stays in the south band. Under scan_clk all three trees
+and the cfg_clk tree stays near the register port. Under scan_clk all three trees
 must arrive within the skew limit of each other, so that shift needs no hold
 buffers between trees. Both smaller trees are therefore delayed at their roots
 to the mean latency of the core tree at the FFT port registers, and in shift the
@@ -1036,7 +1053,7 @@ three trees together are held to the 60 ps skew limit.
 Test
 ----
 
-Full scan uses eight balanced chains of about 2,000 flops, stitched by location
+Full scan uses eight balanced chains of about 2,700 flops, stitched by location
 over the whole core, so there are eight chains for any lane count (design
 review, DR11). The core is swept in bands from the south edge and the sweep is
 cut into eight runs of equal length. Within a run the flops of the dfr_clk and
