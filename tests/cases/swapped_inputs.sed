@@ -1,8 +1,9 @@
-# A1 and B1 of the AO32 that loads transfer_rdata[29] trade nets
-# The AO32 is the load mux of the flop (A1 the new data, B1 the flop's own value), so
-# after the swap the flop keeps its value when it should load and loads when it should
-# keep, and cfg_rdata[29] reads wrong. The first AO32 of the netlist lay in a datapath
-# cone and gave no answer.
+# A1 and B1 of the gate that loads transfer_rdata[29] trade nets
+# The gate is the flop's load mux (an AO32 before the small sizes, an OAI221 since), with
+# the flop's own value on one input and the new data's term on the other, so after the
+# swap the flop keeps its value when it should load and loads when it should keep, and
+# cfg_rdata[29] reads wrong. The first AO32 of the netlist lay in a datapath cone and gave
+# no answer.
 
 # Registers come ahead of the logic in the netlist, so the register's data net is held
 # first and the gate that drives it is edited further down.
@@ -15,7 +16,7 @@
     x
 }
 
-/^ *AO32x[0-9a-z]*_ASAP7_75t_[A-Z]* [^ ]* ($/{
+/^ *[A-Z0-9]*x[0-9a-z]*_ASAP7_75t_[A-Z]* [^ ]* ($/{
     N
     G
     /\.Y(\([^)]*\)),\n\1$/{
