@@ -1,7 +1,8 @@
 # AREA BY UNIT AND KIND
 # Each earlier release is synthesized from its own commit, with its own scripts, in a
-# folder of its own; release 1.2 is also laid out there for its routed column. The
-# current netlist and layout come from this checkout's build.
+# folder of its own. Release 1.2 is also laid out there for its routed column, which
+# at the default eight threads is run 18's layout. The current netlist and layout come
+# from this checkout's build.
 AREA_DIR ?= build/area
 AREA_THREADS ?= 2
 AREA_CORE := 162.216 243.270
@@ -14,8 +15,9 @@ AREA_TITLE_rel10 := 1.0 4fc22f5, synthesized
 AREA_TITLE_rel11 := 1.1 fac6703, synthesized
 AREA_TITLE_rel12 := 1.2 2fd2953, synthesized
 AREA_TITLE_rel12_routed := 1.2 2fd2953, routed
-AREA_TITLE_current := this commit, synthesized
-AREA_TITLE_current_routed := this commit, routed
+AREA_RELEASE ?= 1.3
+AREA_TITLE_current = $(AREA_RELEASE), synthesized
+AREA_TITLE_current_routed = $(AREA_RELEASE), routed
 
 .PHONY: area-table
 
