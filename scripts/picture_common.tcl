@@ -77,6 +77,10 @@ proc paint_layers {base layers out} {
     exec {*}$command
 }
 
+# The legend's font is named, since ImageMagick's default font is a PostScript one that
+# a machine without Ghostscript's fonts lacks (convert then stops: unable to read font).
+set ::picture_font DejaVu-Sans
+
 # A legend strip under the picture: colour swatches and labels in two columns, and a
 # scale bar, since the viewer leaves its own out of an image cut to the die.
 proc append_legend {picture entries title} {
@@ -87,7 +91,7 @@ proc append_legend {picture entries title} {
     set row_height 30
     set strip_height [expr {$rows * $row_height + 90}]
     set command [list convert -limit thread $::env(THREADS) $picture \
-        ( -size ${width}x${strip_height} xc:black -fill white -pointsize 22 -draw "text 12,28 '$title'"]
+        ( -size ${width}x${strip_height} xc:black -font $::picture_font -fill white -pointsize 22 -draw "text 12,28 '$title'"]
     set column_width [expr {$width / 2}]
     set index 0
     foreach {colour label} $entries {
