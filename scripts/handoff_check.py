@@ -156,6 +156,7 @@ def check_model(args):
                    if flat(s).startswith('create_clock')}
     core_period = period['core_clk']
     compared = misses = 0
+    missed = []
     worst = (0.0, '')
     for port, (direction, setup, hold) in sorted(block['port'].items()):
         if port in clock_ports or port in ('clk_core_out', 'VDD', 'VSS'):
@@ -174,10 +175,15 @@ def check_model(args):
             compared += 1
             if gap > limit:
                 misses += 1
-                if misses <= 12:
-                    verdict.failed(f'{port} {side} slack {theirs:.2f} ps with the model against {mine:.2f} ps flat, limit {limit:.2f} ps')
+                missed.append((gap, f'{port} {side} slack {theirs:.2f} ps with the model against {mine:.2f} ps flat, limit {limit:.2f} ps'))
             elif gap > worst[0]:
                 worst = (gap, f'{port} {side}')
+    # The twelve largest misses are listed, largest first, so that a gross one is never
+    # hidden behind many small ones.
+    for gap, text in sorted(missed, key=lambda miss: -miss[0])[:12]:
+        verdict.failed(text)
+    if misses > 12:
+        print(f'CHECK NOTE {misses - 12} smaller misses not listed')
     summary = f'{compared - misses} of {compared} port slacks within max(3 ps, 1% of the period), largest gap among them {worst[0]:.2f} ps at {worst[1]}'
     (verdict.failed if misses else verdict.passed)(summary)
     limit = max(3.0, 0.01 * core_period)
