@@ -6,8 +6,35 @@ RF deframer and the FFT engine of the modem top. The deframer port is on the
 west edge, the FFT port and ``clk_core_out`` on the east edge, and the
 register port, clocks, resets and scan on the south edge. Ports, registers and
 the software sequences are in the Interface notes. Every figure below is from
-run 18, the release run of release 1.2 on the layout that ``make flow`` builds
+run 20, the release run of release 1.3 on the layout that ``make flow`` builds
 at the release commit, unless it says otherwise.
+
+Changes in release 1.3
+----------------------
+
+Release 1.3 builds the same RTL smaller (run 19): synthesis may use the kit's
+small cell sizes and remove or join registers that are constant or equal
+from reset on, and hold repair may use the kit's delay cells. For the modem
+top:
+
+* The die, every pin and the pin order are still those of release 1.0, held
+  by the sign-off's frozen check. No register, port, latency or software
+  sequence changed, and the netlist is proved equal to the RTL.
+* The timing models under ``views/lib`` were rebuilt, and so were the
+  stand-alone constraints under ``views/sdc``: they name one register clock
+  pin of each tree as the reference of the port delays, and list the scan
+  lockup latches, and those names changed with the netlist. Every delay,
+  clock and exception value in them is that of release 1.2. The LEF and the pin list are unchanged.
+* Power falls with the area: 217.2 mW for mode w's workload at SS against
+  223.3 mW, 144.9 mW for mode n's against 148.1 mW; idle power is nearly
+  unchanged (Power and supply below).
+* Every clock pin's insertion fell by 4 to 24 ps at SS, and ``clk_core_out``
+  lies 9.6 ps from the FFT port flops (release 1.2: 10.9 ps); the table
+  under Clocks gives each pin's figure for balancing at the top.
+* The mode w timing models are up to 9.9 ps pessimistic against flat timing
+  on some of lane 1's ``fft_data`` bits, over the hand-off check's tolerance
+  (Hand-off views).
+* The scan chains hold 2,696 to 2,697 flops each, with ten lockup latches.
 
 Changes in release 1.2
 ----------------------
@@ -85,16 +112,16 @@ top. Skew is the spread of the arrivals within one clock.
 ============== ======= ============= ============= ============= =============
 Clock pin      Mode    Tree          Insertion SS  Insertion FF  Skew SS
 ============== ======= ============= ============= ============= =============
-``clk_pll_a``  w       core          353.4 ps      226.8 ps      23.0 ps
-``clk_pll_b``  n       core          325.0 ps      207.0 ps      19.4 ps
-``clk_dfr``    w, n    deframer      358.4 ps      206.8 ps      10.5 ps
-``clk_cfg``    w, n    register port 368.6 ps      200.1 ps      11.2 ps
-``clk_scan``   shift   all three     372.8 ps      201.7 ps      33.1 ps
+``clk_pll_a``  w       core          341.2 ps      218.8 ps      23.3 ps
+``clk_pll_b``  n       core          321.0 ps      204.8 ps      19.0 ps
+``clk_dfr``    w, n    deframer      352.8 ps      201.9 ps      17.0 ps
+``clk_cfg``    w, n    register port 345.1 ps      188.0 ps      5.6 ps
+``clk_scan``   shift   all three     354.0 ps      199.5 ps      37.1 ps
 ============== ======= ============= ============= ============= =============
 
 The core tree's figures count from the PLL pin through the clock mux, and the
-generated core_clk's latest register lies 369.3 ps after ``clk_pll_a`` at SS
-in mode w. In shift the three trees run on ``clk_scan``, and the skew given is
+generated core_clk's latest register lies 359.7 ps after ``clk_pll_a`` at SS
+in mode w (release 1.2: 369.3 ps). In shift the three trees run on ``clk_scan``, and the skew given is
 that of all three together. The deframer and register-port trees are padded
 to stop about 10 ps short of the core tree's arrival under scan_clk, which
 keeps scan_clk's insertion under the specification's 380 ps (release 1.1:
@@ -103,7 +130,7 @@ well.
 
 ``clk_core_out`` is a sink of the core tree with its own port buffer. The tree
 stage aims its edge at the mean edge of the FFT port flops, and it lies 10.9
-ps from that mean at SS and 6.9 ps at FF (clock check, run 18).
+ps from that mean at SS and 4.4 ps at FF (clock check, run 20).
 
 FFT port timing
 ---------------
@@ -118,10 +145,9 @@ the tester drives the port, and it is timed against the core clock's mean
 arrival there.
 
 The worst FFT port paths of run 13 and the other named risks are in its run
-record (``runs/013-release.rst``), and run 18's worst path is the same one, at
-+9.1 ps (``fft_ready[1]`` into the egress, ``runs/018-release-1-2.rst``). The
-FFT port's worst hold at FF is +30.0 ps (``fft_data[7]``, modes w and n), with
-``clk_core_out`` moved by the new mux cells together with the tree. ``fft_ready`` into the egress hold enables
+record (``runs/013-release.rst``), and run 20's worst path is the same one, at
++7.7 ps (``fft_ready[3]`` into the egress, ``runs/020-release-1-3.rst``). The
+FFT port's worst hold at FF is +26.3 ps (``fft_data[107]``, modes w and n). ``fft_ready`` into the egress hold enables
 is the tightest path of the block in mode w at SS.
 
 Port budgets
@@ -182,7 +208,7 @@ Power and supply
 
 The supply pins are ``VDD`` and ``VSS`` on M9 (20 and 21 stripes). The specification holds the block's static IR drop within 3% per
 rail at SS, with every M9 pin shape taken as an ideal source. The block drops
-1.63% on VDD and 1.57% on VSS (run 18). The modem top adds its own grid drop on top of that, so the top's
+1.62% on VDD and 1.56% on VSS (run 20). The modem top adds its own grid drop on top of that, so the top's
 budget must leave room for both.
 
 Power per mode, from ``make power-modes`` on the release layout with the
@@ -199,23 +225,25 @@ estimates.
 ====== ========= ========= ========= ========= ==========
 Mode   Activity  SS (mW)   TT (mW)   Clock SS  Leakage SS
 ====== ========= ========= ========= ========= ==========
-w      workload  223.3     238.7     15.8      4.3
-w      idle      69.8      69.1      1.6       4.1
-n      workload  148.1     155.3     8.5       4.4
-n      idle      68.6      67.7      1.0       4.1
+w      workload  217.2     231.3     15.6      4.0
+w      idle      69.6      69.1      1.6       3.9
+n      workload  144.9     151.6     8.3       4.1
+n      idle      68.5      67.7      0.9       3.9
 ====== ========= ========= ========= ========= ==========
 
-Release 1.1 gave 223.1 mW for mode w's workload at SS and 147.9 mW for mode
-n, release 1.0 216.9 mW for mode w. The sign-off's own power check gives
-204.8 mW at SS for mode w, averaged over the whole workload run, reset and
-set-up included.
+Release 1.2 gave 223.3 mW for mode w's workload at SS and 148.1 mW for mode
+n (release 1.1: 223.1 and 147.9 mW, release 1.0: 216.9 mW for mode w). The
+sign-off's own power check gives 200 mW at SS for mode w (release 1.2: 204.8
+mW), averaged over the whole workload run, reset and set-up included.
 
 Scan
 ----
 
 Full scan runs in eight chains stitched by location over the whole die, with
-2,410 to 2,412 flops each and 11 lockup latches (``scan_lockup_*``, DLLx1) where
-a chain passes from one clock tree to another. ``scan_in[7:0]`` and
+2,696 to 2,697 flops each and 10 lockup latches (``scan_lockup_*``, DLLx1) where
+a chain passes from one clock tree to another, in release 1.3's layout. The
+lengths and the latches follow the netlist and the placement, so they change
+with each release. ``scan_in[7:0]`` and
 ``scan_out[7:0]`` are on the south edge, and each ``scan_out`` is gated by
 ``test_mode``, so it is low in functional operation. Shift runs at 100 MHz on
 ``clk_scan`` with ``test_mode`` and ``scan_en`` high. ``test_mode`` puts
@@ -261,18 +289,28 @@ scales the delays by the derates. Second, a Liberty cell cannot remove the
 pessimism of a clock path that a port's launch and capture share, which flat
 timing removes. The ``fft_`` ports are timed against ``clk_core_out``, which
 leaves the core tree close to the port registers, so the shared part is long
-and the credit reaches 32 ps at SS (``fft_ta_data`` in mode n). The model
+and the credit reaches 49.3 ps at SS (``fft_ta_data`` and ``fft_ta_valid``
+in mode w, run 20). The model
 session times every port with and without that credit, and the script moves
 the arcs of each port timed against ``clk_core_out`` by its own credit. The
 ``fft_`` arcs therefore hold only for a top that times the FFT port against
-``clk_core_out``, as this note asks, and are optimistic by up to 32 ps against
-any other reference.
+``clk_core_out``, as this note asks, and are optimistic by up to 49.3 ps
+against any other reference.
 
-With both corrections every port slack of the models lies within the check's
-tolerance of flat timing, in every mode and corner (``make handoff-checks`` on
-the run 18 layout). The largest gap is 47.36 ps on ``cfg_ack`` setup in modes
-w and n at SS, against 50 ps (49.85 ps on ``cfg_rdata[2]`` on the run 16
-layout). The register-port budgets are held to a register's clock
+With both corrections every port slack of the models lay within the check's
+tolerance of flat timing, in every mode and corner, on the run 18 layout of
+release 1.2. On release 1.3's layout (run 20) modes n and shift still pass
+(largest gaps 40.31 ps on ``cfg_rdata[14]`` setup at SS, against 50 ps, and
+59.83 ps on ``fft_data[51]`` in shift, against 100 ps), but in mode w 23 FFT
+port slacks at SS, 8 at TT and 3 at FF lie 7.1 to 9.9 ps from flat timing,
+over the check's 7.09 ps: all are bits of lane 1's ``fft_data[63:32]``, and
+on every one the model is pessimistic, its slack below the flat one (largest
+``fft_data[41]`` hold at SS, 75.10 ps against 84.99 ps). A top that closes
+on the models therefore keeps up to 9.9 ps more margin on those bits than
+the block needs. The cause was not found; the miss is listed in the pending
+list (``handoff_model_gap``).
+
+The register-port budgets are held to a register's clock
 pin in the block, which the top sees as a fixed arrival without the shared
 part's credit, so the model is pessimistic there.
 

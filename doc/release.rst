@@ -1,6 +1,155 @@
 Releases
 ========
 
+Release 1.3
+-----------
+
+Release 1.3 of ``marshfield_dfe`` is the same block, the same RTL and the same
+function on release 1.0's die, pins and pin order, built smaller. The release
+run (run 20, ``runs/020-release-1-3.rst``) was made from a clean clone with an
+empty build folder and the lock's files beside it, so that the sign-off
+compared the bench, model and limits with their locked copies.
+
+What changed and why
+~~~~~~~~~~~~~~~~~~~~
+
+Release 1.2's netlist started placement at 72.0% of release 1.0's core, which
+was sized for 62%. Run 19 tabled the area by unit and kind from the frozen
+netlist to release 1.2 (``make area-table``): 9.9 of the 10 points came with
+the two functional fixes of releases 1.0 and 1.1 in the half-band decimators
+and the Farrow, storage and multipliers that the function needs bit for bit.
+The function is locked to release 1.2's bench and model, so the measures are
+in synthesis and layout only, no RTL changed:
+
+* synthesis may use the kit's small cell sizes (xp and x1p), which the kit's
+  flow keeps out;
+* synthesis may remove registers that are constant from reset on and join
+  registers that are equal from reset on (its default register policy); the
+  equivalence check and the sign-off's rtl and equiv checks prove the result
+  against the RTL;
+* hold repair may use the kit's delay cells (HB1xp67 to HB4xp67), which
+  synthesis and setup repair still keep out.
+
+Setup repair may use the small sizes too, since synthesis maps the FFT ready
+cone to functions that exist only in them (run 19, trial b). The shared units
+(register port, register file, sequencer) stay where the placer puts them,
+since a fence in the south band cost 5.1 ps of routed setup and 17 ps of
+shift skew (run 19, trial d); the specification's Floorplan section now says
+so. The netlist benches gained runs of the test-mode and stopped-clock rules
+of the fifth review (``make test-mode pll-a-stop pll-b-release`` with their
+refused cases), among ``make signoff``'s own checks. The sixth design review
+worked the measures through (Design review, sixth table).
+
+The runs that show it are run 19 (the area table, the synthesis settings, the
+measures and four trial layouts) and run 20 (the release run).
+
+Figures against release 1.2
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Both from clean clones: release 1.2 from run 18, release 1.3 from run 20.
+
+=================================== ===================== =====================
+Figure                              Release 1.2           Release 1.3
+=================================== ===================== =====================
+Cells synthesized                   102,256               89,281
+Starting utilization                72.0%                 67.0%
+Cell area routed                    17,216 um2            15,245 um2
+Utilization routed                  75.0%                 70.0%
+Setup, w SS                         +9.1 ps               +7.7 ps
+Hold, worst (FF)                    +10.1 ps (shift)      +7.0 ps (shift)
+Power, w workload SS (with macros)  223.3 mW              217.2 mW
+Power, n workload SS (with macros)  148.1 mW              144.9 mW
+Static IR drop VDD / VSS            1.63% / 1.57%         1.62% / 1.56%
+Insertion core w / dfr / cfg        369.3 / 358.4 /       359.7 / 352.8 /
+                                    368.6 ps              345.1 ps
+Insertion scan_clk in shift         372.8 ps              354.0 ps
+Skew core / shift trees             16.2 / 33.1 ps        23.9 / 37.1 ps
+``clk_core_out`` offset SS / FF     10.9 / 6.9 ps         9.6 / 4.4 ps
+SLVT share                          17.3%                 23.1%
+Mutants caught                      29 of 30, 20 of 20    29 of 30, 20 of 20
+Shortest phase, registers, SS / FF  350.4 / 354.0 ps      346.4 / 352.1 ps
+Shortest phase, clk_core_out        348.9 / 354.1 ps      348.1 / 353.4 ps
+Shortest phase, merge gate          343.3 / 348.9 ps      343.8 / 348.6 ps
+=================================== ===================== =====================
+
+The worst setup path is still ``fft_ready`` into the egress data flops, and
+the worst hold path is the same port in shift at FF. No uncertainty, derate
+or budget was changed. Cells and area by unit and kind are in run 19.
+
+Verdicts of the release run
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+All in one clean clone with an empty build folder and the lock's files beside
+it, in this order.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Command
+     - Verdict
+   * - ``make signoff SIGNOFF_ARGS=--record`` (commit ``dea6b2c``)
+     - SIGNOFF PASS, 31 checks (lock 3 of 3, frozen, rebuilt 14 of 14,
+       faults 11 of 11, mutants, coverage and goals among them; antenna,
+       levels and record not applicable), record written. make signoff was
+       stopped during its own checks, after the random start states, when a
+       picture run from another checkout rebuilt the layout's first stages
+       in the clone (run 20); the rest of the own checks ran by their
+       targets on the unchanged routed layout. Own checks: 19 of 22 passed;
+       failed the listed starting utilization, timed mode-switch run and
+       headroom pairs. Exit 2.
+   * - ``make handoff``
+     - nothing to be done
+   * - ``signoff run signoff/marshfield_dfe.toml --release`` (commit
+       ``7410ed5``, the record committed)
+     - SIGNOFF PASS: 32 checks, lock (3 of 3), frozen (3 of 3), rebuilt
+       (14 of 14), faults (11 of 11), goals and record (22 of 22) among
+       them; antenna and levels not applicable (62 minutes)
+
+``make handoff-checks`` failed on the mode w models (23, 8 and 3 port
+slacks at SS, TT and FF beyond the 7.09 ps tolerance, all pessimistic, listed
+as ``handoff_model_gap``); the stand-alone SDCs, the abstract and the other
+modes' models passed. ``make handoff-cases`` refused all three bad views once
+the check listed its largest misses first (commit ``0d4b1b7``); before that
+the changed arc was hidden behind the listed misses. The landing check
+(``.ci/run``) on a clean clone of the release commit with an empty ``HOME``:
+see the README.
+
+What stays open
+~~~~~~~~~~~~~~~
+
+Each is listed in ``signoff/pending`` with its figure.
+
+* The starting utilization of the netlist on release 1.0's outline is 67.0%
+  against 62%. The half-band decimators and the Farrow limit it: their
+  storage and multipliers came with the functional fixes of releases 1.0
+  and 1.1 and are needed bit for bit.
+* The timed mode-switch run: no watched point keeps both phases at half a
+  pll_a period, and the shortest phases are now below release 1.2's at the
+  registers and ``clk_core_out`` (run 20).
+* Ready raised only when the FIFOs hold 56 words (W) or 57 (N) overflows them
+  as the lanes resume reading, for every switch pair.
+* Mutant 28 survives; a property proof shows that the value it changes is
+  never read.
+* The mode w timing models lie up to 9.9 ps from flat timing on some of
+  lane 1's ``fft_data`` bits, over the hand-off check's 7.09 ps, always on the
+  pessimistic side; ``make handoff-checks`` fails on it (run 20).
+* Four breaches of the test-mode rules show nothing in a zero-delay netlist
+  run and are not simulated as refused cases (run 20).
+
+Building releases 1.0, 1.1 and 1.2
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each earlier release stays buildable from its own commit. In a clone checked
+out at commit ``2fd2953`` (release 1.2), ``fac6703`` (release 1.1) or
+``4fc22f5`` (release 1.0), for example ``git worktree add ../release-1.2
+2fd2953``, ``make signoff`` rebuilds that release's layout, views and
+sign-off, and ``make flow`` alone gives its layout. Release 1.1's
+``make signoff`` stops at its first failing own check (the shift insertion),
+and release 1.0's routed DEF is the source of the frozen start that the later
+releases keep (``make frozen-start FROZEN_SOURCE_DEF=...``). ``make
+area-table`` builds the frozen netlist and releases 1.0 to 1.2 from their
+own commits for run 19's table.
+
 Release 1.2
 -----------
 

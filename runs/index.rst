@@ -32,10 +32,11 @@ Run  What                          Stage        WNS (ps)  TNS    Hold      Overf
 17b  duty cycle, trial 2 (SL)      sign-off     -0.06     -0.06  +10.8 ps  0         0      slack miss, sinks 350.0 ps
 17c  duty cycle, trial 3 (margin)  sign-off     +9.1      0      +10.1 ps  0         0      the release 1.2 layout
 18   release 1.2, duty cycle       sign-off     +9.1      0      +10.1 ps  0         0      SIGNOFF PASS, 75.0%
-19a  area: small sizes            placement    +19.0     0      n/a       n/a       n/a    start 67.7%, placed 70%
+19a  area: small sizes             placement    +19.0     0      n/a       n/a       n/a    start 67.7%, placed 70%
 19b  area: small sizes, registers  routed       -15.7     n/a    +0.6 ps   1         0      start 66.9%, FFT ready paths
 19c  area: b, repair free, HB      sign-off     +11.9     0      +11.7 ps  1         0      start 66.9%, slack only
 19d  shared units fenced (1.2)     routed       +0.75     0      +8.5 ps   n/a       0      not kept, 74.9%
+20   release 1.3, area recovery    sign-off     +7.7      0      +7.0 ps   1         0      SIGNOFF PASS, 70.0%
 ===  ============================  ===========  ========  =====  ========  ========  =====  ==========================
 
 Records of the runs that decided something:
@@ -58,6 +59,7 @@ Records of the runs that decided something:
 * ``017-duty-cycle.rst`` (runs 17a to 17c)
 * ``018-release-1-2.rst``
 * ``019-area-recovery.rst`` (runs 19a to 19d)
+* ``020-release-1-3.rst``
 
 ``signoff.csv`` holds the main figures of the last recorded sign-off run
 (``signoff run --record``), which the sign-off command compares later runs with.
