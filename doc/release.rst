@@ -111,13 +111,15 @@ as ``handoff_model_gap``); the stand-alone SDCs, the abstract and the other
 modes' models passed. ``make handoff-cases`` refused all three bad views once
 the check listed its largest misses first (commit ``0d4b1b7``); before that
 the changed arc was hidden behind the listed misses. The landing check
-(``.ci/run``) on a clean clone of the release commit with an empty ``HOME``:
-see the README.
+(``.ci/run``) passed on a clean clone of the release commit (``dc761f4``)
+with an empty ``HOME`` and no other environment than ``PATH``, alone, in 30
+minutes (1,790 s).
 
 What stays open
 ~~~~~~~~~~~~~~~
 
-Each is listed in ``signoff/pending`` with its figure.
+Each but the last is listed in ``signoff/pending`` with its figure; the last
+is written in run 20.
 
 * The starting utilization of the netlist on release 1.0's outline is 67.0%
   against 62%. The half-band decimators and the Farrow limit it: their
