@@ -204,7 +204,7 @@ Against release 1.2 (run 18) the shortest phase at the registers fell from
 350.4 to 346.4 ps at SS and from 354.0 to 352.1 ps at FF, and at
 ``clk_core_out`` from 348.9 to 348.1 ps at SS and from 354.1 to 353.4 ps at FF;
 at the merge gate it rose from 343.3 to 343.8 ps at SS and fell from 348.9 to
-348.6 ps at FF. The issue's target, no worse than release 1.2 at each corner,
+348.6 ps at FF. The release's target, no worse than release 1.2 at each corner,
 is met only at the merge gate at SS.
 
 ``make duty-stages`` on this layout shows why. The mux stages are those of
