@@ -52,9 +52,13 @@ module dfe_sequencer #(
   // load their entry from the table that the reset has only just set. A deframer
   // reset restarts the timestamps, so the lanes restart with it to rebuild the grid.
   // The core reset drives restart directly as well, because restart_count still holds
-  // its value from before the reset on the first clocked reset edge.
+  // its value from before the reset on the first clocked reset edge. A lane-enable
+  // change drives it in the cycle in which it is seen, because a lane whose enable has
+  // just fallen is clocked only while restart is high, and its egress would otherwise
+  // miss an edge and show the same sample twice.
   logic [LANES-1:0] enable_before;
   logic [1:0]       restart_count;
+  logic             enable_change;
 
   always_ff @(posedge clock) begin
     if (reset) begin
@@ -62,7 +66,7 @@ module dfe_sequencer #(
       restart_count <= 2'd3;
     end else begin
       enable_before <= lane_enable;
-      if (lane_enable != enable_before | deframer_reset) begin
+      if (enable_change | deframer_reset) begin
         restart_count <= 2'd3;
       end else if (restart_count != 2'd0) begin
         restart_count <= restart_count - 2'd1;
@@ -70,7 +74,8 @@ module dfe_sequencer #(
     end
   end
 
-  assign restart = reset | (restart_count != 2'd0);
+  assign enable_change = (lane_enable != enable_before);
+  assign restart = reset | enable_change | (restart_count != 2'd0);
 
   // LANE GROUP
   logic any_enabled;
@@ -207,7 +212,8 @@ module dfe_sequencer #(
   end
 
   // COMMON WINDOW START
-  assign start_window = run & read_turn & all_ready;
+  // No window starts in the cycle of a lane-enable change, since every lane restarts then.
+  assign start_window = run & !enable_change & read_turn & all_ready;
 
   always_ff @(posedge clock) begin
     if (reset) begin
