@@ -110,9 +110,13 @@ module dfe_registers #(
   logic [10:0] cp_first [4];
   logic [63:0] entry [4];
 
-  for (genvar index = 0; index < 4; index++) begin : g_entry
-    logic [3:0] clamped_log2;
+  // FFT sizes are stored clamped to 4 to 12, so FRAME reads back the size in use.
+  logic [3:0] written_log2;
 
+  assign written_log2 = (access_wdata[3:0] < 4'd4) ? 4'd4
+                      : ((access_wdata[3:0] > 4'd12) ? 4'd12 : access_wdata[3:0]);
+
+  for (genvar index = 0; index < 4; index++) begin : g_entry
     always_ff @(posedge clock) begin
       if (reset) begin
         step[index] <= RESET_STEP[index];
@@ -130,7 +134,7 @@ module dfe_registers #(
           dec_n[index] <= access_wdata[5:4];
         end
         if (access_address == 14'h0042 + 14'(4 * index)) begin
-          fft_log2[index] <= access_wdata[3:0];
+          fft_log2[index] <= written_log2;
         end
         if (access_address == 14'h0043 + 14'(4 * index)) begin
           cp[index] <= access_wdata[10:0];
@@ -139,9 +143,7 @@ module dfe_registers #(
       end
     end
 
-    assign clamped_log2 = (fft_log2[index] < 4'd4) ? 4'd4
-                        : ((fft_log2[index] > 4'd12) ? 4'd12 : fft_log2[index]);
-    assign entry[index] = {2'(index), dec_n[index], dec_w[index], clamped_log2, cp_first[index], cp[index], step[index]};
+    assign entry[index] = {2'(index), dec_n[index], dec_w[index], fft_log2[index], cp_first[index], cp[index], step[index]};
   end
 
   // CONTROL
