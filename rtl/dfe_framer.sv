@@ -7,7 +7,6 @@ module dfe_framer (
   input  logic [10:0] cp,
   input  logic [10:0] cp_first,
   output logic        at_slot_end,   // the next advance is the last sample of the slot
-  output logic        last_symbol,
   output logic [7:0]  slot
 );
 
@@ -17,6 +16,7 @@ module dfe_framer (
   logic [12:0] last_first;
   logic [12:0] last_other;
   logic        at_symbol_end;
+  logic        last_symbol;
 
   // SYMBOL LENGTHS
   // The lengths are registered, so a change of fields is seen one cycle later. Samples

@@ -33,7 +33,7 @@ module dfe_lane (
   output logic        reader_with_writer,
   output logic [1:0]  reader_numerology,
   output logic [7:0]  writer_slot,
-  output logic        writer_last_symbol,
+  output logic        writer_slot_end,
   output logic        word_spaced2,
   output logic        last_spaced2,
   // FFT PORT
@@ -242,6 +242,8 @@ module dfe_lane (
   );
 
   // TICK FRAMER
+  assign writer_slot_end = tick_at_slot_end;
+
   dfe_framer u_tick_framer (
     .clock      (datapath_clock),
     .reset      (restart),
@@ -250,7 +252,6 @@ module dfe_lane (
     .cp         (current_cp),
     .cp_first   (current_cp_first),
     .at_slot_end(tick_at_slot_end),
-    .last_symbol(writer_last_symbol),
     .slot       (writer_slot)
   );
 

@@ -43,7 +43,7 @@ module dfe_sequencer #(
   input  logic [LANES-1:0]   reader_with_writer,
   input  logic [2*LANES-1:0] lane_numerology,
   input  logic [8*LANES-1:0] writer_slot,
-  input  logic [LANES-1:0]   writer_last_symbol,
+  input  logic [LANES-1:0]   writer_slot_end,
   input  logic [LANES-1:0]   word_spaced2
 );
 
@@ -83,7 +83,7 @@ module dfe_sequencer #(
   logic all_ready;
   logic all_slot_start;
   logic all_with_writer;
-  logic none_last_symbol;
+  logic none_slot_end;
   logic any_clamped;
 
   assign any_enabled = (lane_enable != '0);
@@ -91,7 +91,7 @@ module dfe_sequencer #(
   assign all_ready = any_enabled & ((window_ready | ~lane_enable) == '1);
   assign all_slot_start = ((reader_slot_start | ~lane_enable) == '1);
   assign all_with_writer = ((reader_with_writer | ~lane_enable) == '1);
-  assign none_last_symbol = ((writer_last_symbol & lane_enable) == '0);
+  assign none_slot_end = ((writer_slot_end & lane_enable) == '0);
   assign any_clamped = ((offset_clamped & lane_enable) != '0);
 
   // COMMON GRID
@@ -230,15 +230,15 @@ module dfe_sequencer #(
   // NUMEROLOGY SWITCH
   // switch_slot is the last slot of the old numerology: the highest writer slot among the
   // lanes, taken from registered slot distances.
-  // No lane may be in the last symbol of its slot in this cycle or the two before, so that the
-  // registered slots are current and none can end the slot before the target is set.
+  // No lane may be at the last sample of its slot in this cycle or the two before, so that the
+  // registered slots are current and no tick can end a slot before the target reaches the lanes.
   logic [1:0]        writer_numerology;
   logic [7:0]        reference_slot;
   logic [7:0]        reference_slot_q;
   logic [7:0]        slot_distance [1:LANES-1];
   logic signed [7:0] slot_lead;
-  logic              none_last_symbol_q;
-  logic              none_last_symbol_qq;
+  logic              none_slot_end_q;
+  logic              none_slot_end_qq;
   logic              arm;
   logic              all_moved;
 
@@ -253,8 +253,8 @@ module dfe_sequencer #(
 
   always_ff @(posedge clock) begin
     reference_slot_q <= reference_slot;
-    none_last_symbol_q <= none_last_symbol;
-    none_last_symbol_qq <= none_last_symbol_q;
+    none_slot_end_q <= none_slot_end;
+    none_slot_end_qq <= none_slot_end_q;
     for (int lane = 1; lane < LANES; lane++) begin
       slot_distance[lane] <= lane_enable[lane] ? (writer_slot[8*lane +: 8] - reference_slot_q) : 8'd0;
     end
@@ -282,7 +282,7 @@ module dfe_sequencer #(
   assign switch_pending = (numerology_request != writer_numerology) | switch_armed;
   assign arm = run & !switch_armed & (numerology_request != writer_numerology)
              & (request_entry[63:62] == numerology_request) & all_with_writer
-             & none_last_symbol & none_last_symbol_q & none_last_symbol_qq;
+             & none_slot_end & none_slot_end_q & none_slot_end_qq;
 
   always_ff @(posedge clock) begin
     if (reset | restart) begin

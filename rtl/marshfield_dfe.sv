@@ -200,7 +200,7 @@ module marshfield_dfe #(
   logic [LANES-1:0]   reader_with_writer;
   logic [2*LANES-1:0] lane_numerology;
   logic [8*LANES-1:0] writer_slot;
-  logic [LANES-1:0]   writer_last_symbol;
+  logic [LANES-1:0]   writer_slot_end;
   logic [LANES-1:0]   word_spaced2;
   logic [LANES-1:0]   last_spaced2;
 
@@ -271,7 +271,7 @@ module marshfield_dfe #(
     .reader_with_writer(reader_with_writer),
     .lane_numerology   (lane_numerology),
     .writer_slot       (writer_slot),
-    .writer_last_symbol(writer_last_symbol),
+    .writer_slot_end   (writer_slot_end),
     .word_spaced2      (word_spaced2)
   );
 
@@ -308,7 +308,7 @@ module marshfield_dfe #(
       .reader_with_writer(reader_with_writer[lane]),
       .reader_numerology (lane_numerology[2*lane +: 2]),
       .writer_slot       (writer_slot[8*lane +: 8]),
-      .writer_last_symbol(writer_last_symbol[lane]),
+      .writer_slot_end   (writer_slot_end[lane]),
       .word_spaced2      (word_spaced2[lane]),
       .last_spaced2      (last_spaced2[lane]),
       .fft_ready         (fft_ready[lane]),
