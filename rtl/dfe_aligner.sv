@@ -59,7 +59,6 @@ module dfe_aligner (
     .cp         (write_frame[10:0]),
     .cp_first   (write_frame[21:11]),
     .at_slot_end(write_at_slot_end),
-    .last_symbol(),
     .slot       (write_slot)
   );
 
@@ -141,7 +140,8 @@ module dfe_aligner (
   logic [15:0] read_index;
   logic [12:0] remaining;
   logic [1:0]  settle;
-  logic [1:0]  credits;
+  logic [2:0]  credits;
+  logic [2:0]  credits_now;
   logic [10:0] cp_now;
   logic [12:0] window_length;
   logic [15:0] base;
@@ -151,11 +151,15 @@ module dfe_aligner (
   logic [15:0] window_start_index;
   logic [15:0] offset_used;
   logic [15:0] committed_ahead;
+  logic [15:0] start_ahead;
   logic [15:0] reader_committed;
   logic        read_allowed;
   logic        first_issue;
   logic        stream_issue;
   logic        read_issue;
+  logic        first_pair;
+  logic        stream_pair;
+  logic        issue_pair;
   logic [15:0] issue_index;
   logic        window_done;
   logic        writer_moved_here;
@@ -186,7 +190,7 @@ module dfe_aligner (
       window_ready <= 1'b0;
       offset_clamped <= 1'b0;
     end else begin
-      window_ready <= !streaming & !at_slot_edge & !start_window & (settle == 2'd3) & (credits != 2'd0)
+      window_ready <= !streaming & !at_slot_edge & !start_window & (settle == 2'd3) & (credits >= 3'd2)
                     & (all_written | (($signed({lag[15], lag}) < $signed({1'b0, window_offset}))
                                       & ($signed({lag[15], lag}) < $signed({6'd0, clamp}))));
       offset_clamped <= (window_offset > {5'd0, clamp});
@@ -194,13 +198,21 @@ module dfe_aligner (
   end
 
   // READ ISSUE
+  // A read takes both samples of a word when it starts on an even index and both are
+  // committed, wanted and have room in the egress, so the reader gives one sample a
+  // cycle. A window that starts on an odd index takes that word's upper sample alone.
   assign committed_ahead = reader_committed - read_index;
+  assign start_ahead = reader_committed - window_start_index;
   assign read_allowed = all_written | (!committed_ahead[15] & (committed_ahead != 16'd0));
   assign first_issue = start_window;
-  assign stream_issue = streaming & read_turn & (credits != 2'd0) & read_allowed;
+  assign stream_issue = streaming & read_turn & (credits_now != 3'd0) & read_allowed;
   assign read_issue = first_issue | stream_issue;
+  assign first_pair = !window_start_index[0] & (all_written | (!start_ahead[15] & (start_ahead > 16'd1)));
+  assign stream_pair = !read_index[0] & (remaining != 13'd1) & (credits_now >= 3'd2)
+                     & (all_written | (!committed_ahead[15] & (committed_ahead > 16'd1)));
+  assign issue_pair = first_issue ? first_pair : stream_pair;
   assign issue_index = first_issue ? window_start_index : read_index;
-  assign window_done = stream_issue & (remaining == 13'd1);
+  assign window_done = stream_issue & (remaining == (stream_pair ? 13'd2 : 13'd1));
   assign writer_moved_here = (write_half != read_half) & (read_slot == moved_slot);
   assign writer_past = (write_half != read_half) | (write_slot != read_slot);
 
@@ -223,11 +235,11 @@ module dfe_aligner (
 
       if (first_issue) begin
         streaming <= 1'b1;
-        read_index <= window_start_index + 16'd1;
-        remaining <= window_length - 13'd1;
+        read_index <= window_start_index + (first_pair ? 16'd2 : 16'd1);
+        remaining <= window_length - (first_pair ? 13'd2 : 13'd1);
       end else if (stream_issue) begin
-        read_index <= read_index + 16'd1;
-        remaining <= remaining - 13'd1;
+        read_index <= read_index + (stream_pair ? 16'd2 : 16'd1);
+        remaining <= remaining - (stream_pair ? 13'd2 : 13'd1);
       end
 
       if (window_done) begin
@@ -259,11 +271,19 @@ module dfe_aligner (
     end
   end
 
+  // CREDITS
+  // One credit for each place in the egress: its output flops and five skid entries.
+  // A sample taken last cycle returns its credit to this cycle's issue, so six credits
+  // cover the six cycles from an issue to the return of its first sample's credit.
+  assign credits_now = credits + {2'd0, taken};
+
   always_ff @(posedge clock) begin
     if (reset) begin
-      credits <= 2'd3;
+      credits <= 3'd6;
+    end else if (read_issue) begin
+      credits <= credits_now - (issue_pair ? 3'd2 : 3'd1);
     end else begin
-      credits <= credits - {1'b0, read_issue} + {1'b0, taken};
+      credits <= credits_now;
     end
   end
 
@@ -332,6 +352,7 @@ module dfe_aligner (
   logic       tag_valid [2];
   logic       tag_first [2];
   logic       tag_odd [2];
+  logic       tag_pair [2];
   logic [1:0] tag_bank [2];
 
   always_ff @(posedge clock) begin
@@ -347,28 +368,41 @@ module dfe_aligner (
   always_ff @(posedge clock) begin
     tag_first[0] <= first_issue;
     tag_odd[0] <= issue_index[0];
+    tag_pair[0] <= issue_pair;
     tag_bank[0] <= issue_bank;
     tag_first[1] <= tag_first[0];
     tag_odd[1] <= tag_odd[0];
+    tag_pair[1] <= tag_pair[0];
     tag_bank[1] <= tag_bank[0];
   end
 
   // BANK SELECT
+  // The upper sample of a pair waits one cycle. Reads are two cycles apart, so it
+  // never meets the next word.
   logic [63:0] selected_word;
+  logic        upper_valid;
+  logic [31:0] upper_sample;
 
   assign selected_word = sram_read_data[tag_bank[1]];
 
   always_ff @(posedge clock) begin
     if (reset) begin
       out_valid <= 1'b0;
+      upper_valid <= 1'b0;
     end else begin
-      out_valid <= tag_valid[1];
+      out_valid <= tag_valid[1] | upper_valid;
+      upper_valid <= tag_valid[1] & tag_pair[1];
     end
   end
 
   always_ff @(posedge clock) begin
-    out_symbol <= tag_first[1];
-    out_data <= tag_odd[1] ? selected_word[63:32] : selected_word[31:0];
+    upper_sample <= selected_word[63:32];
+    out_symbol <= tag_valid[1] & tag_first[1];
+    if (tag_valid[1]) begin
+      out_data <= tag_odd[1] ? selected_word[63:32] : selected_word[31:0];
+    end else begin
+      out_data <= upper_sample;
+    end
   end
 
   // STATUS

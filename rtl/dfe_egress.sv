@@ -1,4 +1,4 @@
-// FFT port output flops with a two-entry skid buffer behind them.
+// FFT port output flops with a five-entry skid buffer behind them.
 module dfe_egress (
   input  logic        clock,
   input  logic        reset,
@@ -12,27 +12,30 @@ module dfe_egress (
   output logic        taken          // registered: a sample left on the port last cycle
 );
 
-  logic [32:0] buffer [2];
-  logic        write_pointer;
-  logic        read_pointer;
-  logic [1:0]  count;
+  localparam int DEPTH = 5;
+
+  logic [32:0] buffer [DEPTH];
+  logic [2:0]  write_pointer;
+  logic [2:0]  read_pointer;
+  logic [2:0]  count;
   logic        available;
   logic [32:0] next_entry;
   logic [32:0] stalled_entry;
   logic        stalled_valid;
-  logic        read_pointer_loaded;
-  logic        read_pointer_stalled;
-  logic [1:0]  count_held;
-  logic [1:0]  count_loaded;
-  logic [1:0]  count_stalled;
+  logic [2:0]  read_pointer_next;
+  logic [2:0]  read_pointer_loaded;
+  logic [2:0]  read_pointer_stalled;
+  logic [2:0]  count_held;
+  logic [2:0]  count_loaded;
+  logic [2:0]  count_stalled;
 
   // NEXT STATE FOR EITHER VALUE OF READY
   // The flops load when fft_ready is high or fft_valid is low. Both outcomes are prepared
   // from flops, so fft_ready only selects between them at the flop inputs.
-  assign available = (count != 2'd0) | in_valid;
+  assign available = (count != 3'd0) | in_valid;
 
   always_comb begin
-    if (count != 2'd0) begin
+    if (count != 3'd0) begin
       next_entry = buffer[read_pointer];
     end else if (in_valid) begin
       next_entry = {in_symbol, in_data};
@@ -44,10 +47,11 @@ module dfe_egress (
   assign stalled_entry = fft_valid ? {fft_symbol, fft_data} : next_entry;
   assign stalled_valid = fft_valid | available;
 
-  assign count_held = count + {1'b0, in_valid};
-  assign count_loaded = count_held - {1'b0, available};
+  assign count_held = count + {2'd0, in_valid};
+  assign count_loaded = count_held - {2'd0, available};
   assign count_stalled = fft_valid ? count_held : count_loaded;
-  assign read_pointer_loaded = read_pointer ^ available;
+  assign read_pointer_next = (read_pointer == 3'(DEPTH - 1)) ? 3'd0 : read_pointer + 3'd1;
+  assign read_pointer_loaded = available ? read_pointer_next : read_pointer;
   assign read_pointer_stalled = fft_valid ? read_pointer : read_pointer_loaded;
 
   // OUTPUT FLOPS
@@ -74,7 +78,8 @@ module dfe_egress (
 
   // SKID BUFFER
   // Every arriving sample is written. One that goes straight to the output flops is
-  // popped in the same cycle, so the count only holds samples that wait.
+  // popped in the same cycle, so the count only holds samples that wait. The aligner's
+  // credits keep the samples on their way within the output flops and these entries.
   always_ff @(posedge clock) begin
     if (in_valid) begin
       buffer[write_pointer] <= {in_symbol, in_data};
@@ -83,13 +88,13 @@ module dfe_egress (
 
   always_ff @(posedge clock) begin
     if (reset) begin
-      write_pointer <= 1'b0;
-      read_pointer <= 1'b0;
+      write_pointer <= '0;
+      read_pointer <= '0;
       count <= '0;
       taken <= 1'b0;
     end else begin
       if (in_valid) begin
-        write_pointer <= !write_pointer;
+        write_pointer <= (write_pointer == 3'(DEPTH - 1)) ? 3'd0 : write_pointer + 3'd1;
       end
       if (fft_ready) begin
         read_pointer <= read_pointer_loaded;
