@@ -67,7 +67,8 @@ deframer side itself is in reset. Streams are independent, and a drop in one
 lane leaves the others alone.
 
 * Mode W: ``dfr_valid[s]`` is high in every cycle for every enabled stream.
-* Mode N: at most every other cycle. Longer gaps are allowed.
+* Mode N: at most every other cycle. Longer gaps are allowed. Outputs whose
+  filter taps span a longer gap are not held to the output grid.
 
 A gap in mode W, including one left by a drop, makes the next sample spaced 2,
 and that sample takes the spaced-2 decimation of the numerology. Mode W streams
@@ -86,12 +87,14 @@ dropped or repeated, and ``fft_valid`` may fall inside a window while the lane
 waits for data. The output flops load when ``fft_ready`` is high or
 ``fft_valid`` is low, so the engine may wait for valid before it raises ready.
 A disabled lane shows ``fft_valid`` low. Windows start in every enabled lane
-in the same core cycle, and WINDOWS counts the starts.
+in the same core cycle, and WINDOWS counts the starts. A restart (a lane-enable
+change, a core reset or a deframer reset) cuts a window in progress.
+``fft_valid`` falls, and the next window begins with ``fft_symbol``.
 
 ``clk_core_out`` has no pulse shorter than the running clock's steady phases,
 and in mode W its steady low phase is 307.3 ps at SS and 336.0 ps at FF, under
 half a pll_a period (Specification, Clocks, clock mux and mode switch). It pauses at a
-mode switch (5.8 to 7.1 ns for W to N, 3.5 to 4.2 ns for N to W) and stops
+mode switch (5.77 to 7.14 ns for W to N, 3.51 to 4.23 ns for N to W) and stops
 while ``rst_core_n`` is low and for up to three pll_b cycles after.
 
 A timing-advance word is a one-cycle ``fft_ta_valid`` with ``fft_ta_data``.
@@ -158,19 +161,21 @@ clocks. Outside resets and clock pauses:
 ==================================== =========================================================
 Interval                             Bound
 ==================================== =========================================================
-``cfg_req`` rise to ``cfg_ack`` rise at most 5 cfg_clk + 4 core_clk cycles (30.4 ns in mode N)
+``cfg_req`` rise to ``cfg_ack`` rise at most 7 cfg_clk + 6 core_clk cycles (43.1 ns in mode N)
 ``cfg_req`` fall to ``cfg_ack`` fall at most 5 cfg_clk + 4 core_clk cycles (30.4 ns in mode N)
 ``cfg_ack`` fall to next ``cfg_req`` the next cfg_clk cycle
 Inputs stable                        from ``cfg_req`` rise to ``cfg_req`` fall
 ``cfg_rdata`` valid                  from ``cfg_ack`` rise to ``cfg_ack`` fall
 ==================================== =========================================================
 
-The bound is one input register, a synchronizer of up to three edges and the
-access in the core, then a synchronizer of up to three edges and the output
-register. A core clock pause or a reset lengthens it by its own length. There
-is one transfer at a time. Unmapped addresses read 0, ignore writes and are
-acknowledged. Bits that a register does not define read 0 and ignore writes,
-and so do writes to read-only registers.
+The rise bound is the register that takes the request and the request
+register, a synchronizer of up to three core edges, three core cycles
+(capture, access, acknowledge), then a synchronizer of up to three cfg_clk
+edges, its second sample (the reset guard) and the output register. A core
+clock pause or a reset lengthens it by its own length. There is one transfer
+at a time. Unmapped addresses read 0, ignore writes and are acknowledged. Bits
+that a register does not define read 0 and ignore writes, and so do writes to
+read-only registers.
 
 Registers
 ---------
@@ -200,11 +205,17 @@ N and numerology 0. Decimation codes are 0 (by 1), 1 (by 2) and 2 or 3 (by 4).
 
 * A CONTROL write whose mode or numerology differs from the current one makes
   a request pending, and replaces a pending request of the same kind that has
-  not started. A request equal to the current state clears the pending one. A
-  write that changes the lane enable restarts the lanes.
-* The entry's fields are copied when a numerology request is accepted, and a
-  restart copies the entry named in CONTROL. A later write to the entry takes
-  effect at its next request or restart.
+  not started. A numerology request has started once the sequencer has chosen
+  its target slot. A request equal to the current state clears the pending
+  one, and while a numerology switch is in flight the current numerology is
+  its target. A write that changes the lane enable restarts the lanes.
+* A restart stops every lane's FIFO reads until all enabled lanes have primed,
+  and in mode W a FIFO overflows 100 ns after its reads stop. In mode W every
+  lane that such a write enables must already have its stream running, and the
+  next lane-enable write must wait until the FIFOs have drained (985 ns).
+* The entry's fields are copied at the CONTROL write that makes the request,
+  and a restart copies the entry named in CONTROL. A later write to the entry
+  takes effect at its next request or restart.
 * An EVENTS bit is set by its event and cleared by writing 1. An event in the
   cycle of the clearing write keeps the bit set.
 * STATUS[1] is high from a mode request until STATUS[0] changes, and STATUS[6]
@@ -262,15 +273,16 @@ Access in the first cycle after each reset:
   synchronizer releases (two dfr_clk edges), then written.
 * ``rst_core_n``: samples are dropped and counted until the write side sees
   the core out of reset, so the lost samples are one contiguous run that DROP
-  shows. Up to two words a stream, offered in the dfr_clk cycles before the
-  write side sees the reset, are written and then flushed without being
-  counted. The cycle of ``clk_core_out`` in progress when the reset was asserted
-  ends at the first edge after it, and a sample shown then is taken if
-  ``fft_ready`` is high. It is the last sample before the reset. From that edge
-  ``fft_valid`` is low, and timing-advance words are ignored until the reset
-  synchronizer releases (two core_clk edges). ``cfg_req`` is served once the
-  cfg_clk side has seen that release. The lanes restart
-  on entry 0 in mode N.
+  shows. The reset clears EVENTS, and whether those drops also set EVENTS[s]
+  afterwards is free. Up to two words a stream, offered in the dfr_clk cycles
+  before the write side sees the reset, are written and then flushed without
+  being counted. The cycle of ``clk_core_out`` in progress when the reset was
+  asserted ends at the first edge after it, and a sample shown then is taken
+  if ``fft_ready`` is high. It is the last sample before the reset. From that
+  edge ``fft_valid`` is low, and timing-advance words are ignored until the
+  reset synchronizer releases (two core_clk edges). ``cfg_req`` is served once
+  the cfg_clk side has seen that release. The lanes restart on entry 0 in
+  mode N.
 * ``rst_cfg_n``: ``cfg_req`` is ignored until the synchronizer releases (two
   cfg_clk edges) and the inner handshake is back at zero. A request still high
   is then served. A write whose request stayed high across a reset of either

@@ -69,7 +69,7 @@ rate:
 A full FIFO (64 words) drains in 64 / 65 Msps = 985 ns in W and
 64 / 48.64 Msps = 1.32 us in N. A lane that stops reading overflows an empty
 FIFO after 64 x 1.5625 ns = 100 ns in W and 200 ns in N. The core clock pause
-at a mode switch (Clock mux) is at most 7.1 ns, which is 5 words at 640 Msps.
+at a mode switch (Clock mux) is at most 7.14 ns, which is 5 words at 640 Msps.
 
 Downstream of the FIFO the rate only falls. In steady traffic the Farrow
 gives at most one output per post-decimation sample, and its decisions are at
@@ -307,9 +307,10 @@ less than 2^-16 off d1 / g, so mu is below d1 / g by less than 3 x 2^-16 and
 the product never reaches 1. That is at most 1.4 x 10^-4 output samples in the
 widest gap that the design makes (below). A gap of one dfr period takes m
 itself, since its reciprocal does not fit 20 bits. d1 is negative only if a
-lane started with tau below its t1, which the start rule excludes. Gaps of 16
-dfr periods or more come only from dropped words, and their mu is d1 / 16,
-clamped.
+lane started with tau below its t1, which the start rule excludes. Gaps wider
+than the mode's spacing come from dropped words or from a mode N stream that
+pauses, and outputs whose taps span one are not held to the output grid. A
+gap of 16 dfr periods or more takes mu = d1 / 16, clamped.
 
 Samples from the half-band enter the tap line through a seven-entry input
 queue. A sample enters the line, from the queue or straight from the half-band
@@ -398,14 +399,14 @@ cannot be framed exactly. Software loads the CP values of the carrier in use.
 Start and common grid
 ---------------------
 
-After ``rst_core_n``, or after a change of the lane-enable mask, every enabled
-lane restarts. Pipelines, tap lines, the Farrow's input queue and counters
-are cleared, and FIFO contents stay. The lanes take the entry named in CONTROL
-from the registers, and any numerology switch pending or in flight is dropped.
-A lane reads one word at a time until 4 words that give a post-decimation
-sample have been read, then stops reading, and its tap line holds those 4
-samples (primed). Priming takes 19 inputs at dec 1, 22 at dec 2 and 28 at
-dec 4.
+After ``rst_core_n``, a deframer reset or a change of the lane-enable mask,
+every enabled lane restarts. Pipelines, tap lines, the Farrow's input queue
+and counters are cleared, and FIFO contents stay. The lanes take the entry
+named in CONTROL from the registers, and any numerology switch pending or in
+flight is dropped. A lane reads one word at a time until 4 words that give a
+post-decimation sample have been read, then stops reading, and its tap line
+holds those 4 samples (primed). Priming takes 19 inputs at dec 1, 22 at dec 2
+and 28 at dec 4.
 
 When every enabled lane is primed, the sequencer takes T0 as the latest t1
 among them, comparing signed 8-bit differences to the first enabled lane. It
@@ -505,12 +506,12 @@ Slot-edge numerology switch
 ---------------------------
 
 Software requests a numerology in CONTROL, and the entry's fields are copied
-when the request is accepted. The sequencer chooses a target slot, 1 + the
-highest writer slot number among the enabled lanes, and does so only when
-every enabled lane's reader is in the half that its writer writes. At most one
-switch is therefore in flight. The target must reach every lane before its
-writer's tick that ends slot target - 1, so the sequencer counts a tick in the
-current cycle as already taken.
+at the CONTROL write that makes the request. The sequencer chooses a target
+slot, 1 + the highest writer slot number among the enabled lanes, and does so
+only when every enabled lane's reader is in the half that its writer writes.
+At most one switch is therefore in flight. The target must reach every lane
+before its writer's tick that ends slot target - 1, so the sequencer counts a
+tick in the current cycle as already taken.
 
 At the tick that ends slot target - 1, each lane's writer
 
@@ -580,12 +581,14 @@ word at the pins in cycle c and the first sample on the port in cycle f:
 
 * pin register and offset register, at most 2 cycles, so the word is in the
   offset register from c + 2
+* window start index, registered from the offset register, 1 cycle, so the
+  decision sees the word from c + 3
 * start decision to first sample on the port, at most 4 cycles, so the
   decision is in cycle f - 4 or later
 
-A word is taken whenever f - 4 >= c + 2, that is f >= c + 6. The target
-f >= c + 7 leaves one cycle of margin. Of several words, the latest one in the
-offset register at the decision counts.
+A word moves the window whenever f - 4 >= c + 3, that is f >= c + 7, which
+meets the target with no cycle to spare. Of several words, the latest one in
+the offset register one cycle before the decision counts.
 
 Clocks, clock mux and mode switch
 ---------------------------------
@@ -678,8 +681,8 @@ falling edge, so the first new rising edge follows one new period after the
 enable. From the last old rising edge, the pause to the first new one is half
 an old period plus four to five new periods:
 
-* W to N: 0.35 + 4 x 1.356 to 0.35 + 5 x 1.356, that is 5.8 to 7.1 ns
-* N to W: 0.68 + 4 x 0.709 to 0.68 + 5 x 0.709, that is 3.5 to 4.2 ns
+* W to N: 0.354 + 4 x 1.356 to 0.354 + 5 x 1.356, that is 5.77 to 7.14 ns
+* N to W: 0.678 + 4 x 0.709 to 0.678 + 5 x 0.709, that is 3.51 to 4.23 ns
 
 ``clk_core_out`` pauses with it.
 
@@ -936,9 +939,9 @@ Reset           Seen by                                 Two cycles     Minimum
 
 For ``rst_dfr_n`` the doubled figure (6.25 ns) is rounded up to 10 ns, which
 also leaves the read side two core edges when a mode-switch pause falls inside
-the pulse. The longest pause is 7.1 ns, from W to N, and leaves 2.9 ns of
-pll_b, more than 2 x 1.356 ns. From N to W the pause is at most 4.2 ns and
-leaves 5.8 ns of pll_a. The lengths hold with every clock
+the pulse. The longest pause is 7.14 ns, from W to N, and leaves 2.86 ns of
+pll_b, more than 2 x 1.356 ns. From N to W the pause is at most 4.23 ns and
+leaves 5.77 ns of pll_a. The lengths hold with every clock
 that must see the reset running. The mux legs and the reset synchronizers are
 cleared asynchronously and need no clock. Resets may be asserted and released
 in any order.
