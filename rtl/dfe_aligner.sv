@@ -174,7 +174,9 @@ module dfe_aligner (
 
   // WINDOW READINESS
   // Each term is registered from flops, so the common start sees only flop outputs. The
-  // start index and the readiness use the same offset value, one cycle old.
+  // start index and the readiness use the same offset value, one cycle old. Three credits
+  // leave at most three samples ahead of the window's first, so with ready high for four
+  // cycles that sample is on the port at most four cycles after the start.
   assign offset_used = (window_offset > {5'd0, clamp}) ? {5'd0, clamp} : window_offset;
 
   always_ff @(posedge clock) begin
@@ -190,7 +192,7 @@ module dfe_aligner (
       window_ready <= 1'b0;
       offset_clamped <= 1'b0;
     end else begin
-      window_ready <= !streaming & !at_slot_edge & !start_window & (settle == 2'd3) & (credits >= 3'd2)
+      window_ready <= !streaming & !at_slot_edge & !start_window & (settle == 2'd3) & (credits >= 3'd3)
                     & (all_written | (($signed({lag[15], lag}) < $signed({1'b0, window_offset}))
                                       & ($signed({lag[15], lag}) < $signed({6'd0, clamp}))));
       offset_clamped <= (window_offset > {5'd0, clamp});
