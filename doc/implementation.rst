@@ -434,7 +434,7 @@ Module                      Register                                           W
 ``dfe_sequencer``           ``ta_data_pin``                                    Loaded every cycle. ``window_offset`` takes it only with
                                                                                ``ta_valid_pin``, which is reset.
 ``dfe_sequencer``           ``reference_slot_q``, ``slot_distance``,           Loaded every cycle and used only by ``arm``, which needs
-                            ``none_last_symbol_q``, ``none_last_symbol_qq``    ``run``, many cycles after a restart.
+                            ``none_slot_end_q``, ``none_slot_end_qq``          ``run``, many cycles after a restart.
 ``dfe_sequencer``           ``switch_entry``, ``switch_slot``                  Loaded by ``arm`` and read only while ``switch_armed``, which
                                                                                ``arm`` sets and reset and restart clear.
 ``dfe_lane``                ``word``                                           Loaded every cycle. The decimator takes it only with
@@ -474,8 +474,9 @@ Module                      Register                                           W
 ``dfe_aligner``             ``base``, ``clamp``, ``lag``, ``all_written``,     Loaded every cycle from reset state. ``window_ready`` waits for
                             ``window_start_index``                             ``settle`` (reset) to reach 3, and they are current by then.
 ``dfe_aligner``             ``sram_address``, ``sram_write_data``              The SRAMs act only on ``sram_enable``, which is reset.
-``dfe_aligner``             ``tag_first``, ``tag_odd``, ``tag_bank``,          Loaded every cycle. The egress takes them only with
-                            ``out_symbol``, ``out_data``                       ``out_valid``, behind ``tag_valid``, both reset.
+``dfe_aligner``             ``tag_first``, ``tag_odd``, ``tag_pair``,          Loaded every cycle. The egress takes them only with
+                            ``tag_bank``, ``upper_sample``, ``out_symbol``,    ``out_valid``, behind ``tag_valid`` and ``upper_valid``, all
+                            ``out_data``                                       reset.
 ``dfe_egress``              ``buffer``                                         Loaded on ``in_valid`` and read only while ``count``, which is
                                                                                reset, is not zero.
 ``dfe_egress``              ``fft_data``                                       Loaded every cycle and held while no sample waits. Its start

@@ -124,14 +124,14 @@ The engine may hold ``fft_ready`` low. The lane's buffer then fills, the lane
 stops reading its FIFO, and the FIFO fills at the deframer's rate. Raised
 again, ready lets the lane drain the FIFO at its capacity, 65 Msps faster than
 the deframer in mode W and 48.64 Msps in mode N, but the reads resume only
-after the reader has freed room in the buffer, and the FIFO gains up to 11
+after the reader has freed room in the buffer, and the FIFO gains up to 8
 more words meanwhile. A numerology switch to a shorter step (W from entry 0 or
 3 to entry 2, N from entry 3 to entry 1 of the reset table) stops the lane's
 reads for up to 16 more core cycles at the slot edge where it takes effect. In
-the bench (run 16), ready raised when the FIFOs held 50 words dropped nothing, with
-every numerology switch pair at that slot edge, and raised at 56 words in mode
-W and 57 in mode N it dropped words with every pair. A FIFO that was full has
-room for 8 words again once it has drained for 130 ns in
+the bench (run 21), ready raised when the FIFOs held 54 words dropped nothing,
+with every numerology switch pair at that slot edge. Raised at 55 words in mode
+W, 18 of 100 runs dropped words, and at 56 words in mode N, 2 of 60. A FIFO
+that was full has room for 8 words again once it has drained for 130 ns in
 mode W and 170 ns in mode N. Words that find the FIFO full are dropped and
 counted (Deframer port). The outputs in a gap of up to four output periods
 that drops leave are interpolated across it, with their time on the grid. A

@@ -28,7 +28,7 @@ Farrow resampler     ``dfe_farrow``                 per lane   core_clk (lane ga
 Phase accumulator    ``dfe_phase_accumulator``      per lane   core_clk (lane gate)    32-bit output time, one-cycle update
 Multiplier           ``dfe_multiplier``             3 per lane core_clk (lane gate)    29 by 16 bit, two's complement, pipelined
 Window aligner       ``dfe_aligner``                per lane   core_clk (aligner gate) CP removal, windows, four 256x64 SRAMs
-Egress               ``dfe_egress``                 per lane   core_clk                FFT port flops and two-entry skid buffer
+Egress               ``dfe_egress``                 per lane   core_clk                FFT port flops and five-entry skid buffer
 Lane                 ``dfe_lane``                   per lane   core_clk                FIFO read side and the units above
 Sequencer            ``dfe_sequencer``              1          core_clk                start, switches, window start, timing advance
 Register port        ``dfe_cfg_port``               1          cfg_clk                 four-phase port, handshake into the core
@@ -461,6 +461,14 @@ use the lane's write slot, and reads use the other slot, so the two never meet
 on an SRAM. A 4:1 SRAM mux and a 2:1 sample select, registered, feed the
 egress.
 
+A read in the reader's slot takes both samples of a word when it starts on an
+even index, both are committed and in the window, and the egress has room for
+both (two credits, Egress). The lower one goes to the
+egress first, and the upper one follows in the next cycle from a register of
+its own, so the reader gives one sample a cycle. A window that starts on an odd
+index takes the upper sample of its first word alone, and a window's last word
+can give one sample.
+
 The free space of the half being written is 1024 - (write index - oldest
 needed). The oldest needed sample is the reader's position in that half (S_k
 while idle, the read pointer while streaming), or 0 while the reader is still
@@ -486,9 +494,13 @@ lane at the east edge. The output flops load when ``fft_ready`` is high or
 still gets its first sample (second review, case 2). ``fft_ready`` reaches the
 load enables through one small buffer tree, so a sample shown in a cycle in
 which ready is high is taken in that cycle and never lost (design review, DR1).
-A registered copy of the same load term stops the two-entry skid buffer behind
+A registered copy of the same load term stops the five-entry skid buffer behind
 the flops, which absorbs the samples already on their way when ready falls.
-When the skid buffer is full the reader stalls. The egress of a disabled lane
+The reader holds one credit for each of the six places, gives one up for each
+sample it reads and takes it back in the cycle after the sample leaves the
+port. From a read to the return of its first sample's credit is six cycles,
+so six credits keep one sample a cycle flowing, and a reader without credits
+stalls. The egress of a disabled lane
 is emptied and shows ``fft_valid`` low.
 
 Register port
@@ -511,7 +523,12 @@ slot, 1 + the highest writer slot number among the enabled lanes, and does so
 only when every enabled lane's reader is in the half that its writer writes.
 At most one switch is therefore in flight. The target must reach every lane
 before its writer's tick that ends slot target - 1, so the sequencer counts a
-tick in the current cycle as already taken.
+tick in the current cycle as already taken. It also waits while any enabled
+lane's writer is at the last sample of its slot, in the current cycle or the
+two before, because the slot numbers it compares are registered and a tick in
+those cycles could end a slot before the registered target reaches the lanes.
+Ticks are at least two cycles apart, so a request made earlier in the slot's
+last symbol still switches at the next slot.
 
 At the tick that ends slot target - 1, each lane's writer
 
@@ -791,7 +808,7 @@ withdraws a pending request. With no lane enabled there is no slot edge, and a
 mode request waits.
 
 For W to N only samples read while the lanes run are counted, and a restart
-clears what was counted. A lane reads no FIFO word during the three restart
+clears what was counted. A lane reads no FIFO word during the restart
 cycles, so the words in its FIFO stay for the new start. Its first read after
 a restart can still be spaced 2, for example after words were dropped on a
 full FIFO, and counting that read would move the core to pll_b while 640 Msps

@@ -21,11 +21,11 @@ PAIRS_BENCH := model/dfe_model_pkg.sv tb/dfe_scoreboard_pkg.sv tb/marshfield_dfe
 # mu multiplier at the end of the next, from which mu_first is taken.
 PAIRS_MU_LATENCY ?= 2
 
-# Ready is raised at 50 words, and the FIFO peaks at 51 to 61 of its 64 words before the
-# lane's reads resume. Raised at 56, lanes on a dec 1 path (entry 2 in W, entry 1 in N)
-# drop words, because each of their words in flight gives an output that the reader must
-# take before the lane reads again.
-PAIRS_FILL ?= 50
+# Ready is raised at 54 words, and the FIFO peaks at 55 to 61 of its 64 words before the
+# lane's reads resume. Raised at 55 in W, 18 of 100 runs drop words, 15 of them in pairs
+# with entry 2, whose dec 1 path gives an output for each word in flight that the reader
+# must take before the lane reads again. Raised at 56 in N, 2 of 60 runs drop words.
+PAIRS_FILL ?= 54
 
 PAIRS_VERILATE = verilator --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT \
     -Wno-MODDUP -Wno-TIMESCALEMOD -Wno-ZERODLY -DFUNCTIONAL -DUNIT_DELAY= -DPROBE_MU_LATENCY=$(PAIRS_MU_LATENCY) \
