@@ -130,6 +130,24 @@ mode-switch-netlist: $(SIM_OUT)/flavors.sv
 mode-switch-netlist-cases: $(SIM_OUT)/flavors.sv
 	$(call sim_refuse,mode-switch-netlist-cases,icg_without_latch,$(filter-out model/cells/ICGx1_ASAP7_75t_R.v,$(MODE_SWITCH)) tests/cases/icg_without_latch.v,mode_switch_netlist)
 
+# ONE BENCH RUN ON THE RTL
+# make bench-rtl BENCH_TEST=lane_disable BENCH_SEED=12 runs one test of the top-level testbench,
+# also one that the sign-off list runs inside another run. It passes on BENCH PASS.
+BENCH_TEST ?= workload
+BENCH_SEED ?= 1
+BENCH_RTL_OUT ?= build/bench_rtl
+BENCH_RTL = $(OWN_CELL_MODELS) $(MACRO_MODELS) $(RTL) model/dfe_model_pkg.sv tb/dfe_scoreboard_pkg.sv tb/marshfield_dfe_tb.sv \
+    $(addprefix -v ,$(KIT_MODEL_FILES)) --top marshfield_dfe_tb
+
+.PHONY: bench-rtl
+
+bench-rtl:
+	@mkdir -p $(BENCH_RTL_OUT)
+	@log=$(BENCH_RTL_OUT)/$(BENCH_TEST)_$(BENCH_SEED).log; \
+	$(SIM) $(BENCH_RTL) +test=$(BENCH_TEST) +seed=$(BENCH_SEED) > $$log 2>&1; \
+	grep '^ERROR' $$log | head -10; grep '^BENCH' $$log; \
+	tail -1 $$log | grep -q '^BENCH PASS' || { echo "FAIL bench-rtl: see $$log"; exit 1; }
+
 # TEST MODE AND STOPPED CLOCKS
 # The rules of the Interface notes (Stopped clocks and test mode). The reset bench reuses the
 # phase meter of core_clock_monitor.sv, read as a library.
