@@ -1549,6 +1549,21 @@ module marshfield_dfe_tb;
     check_reset_values("after the transfer resets");
   endtask
 
+  // FRAME e holds fft_log2 clamped to 4 to 12, so every written value reads back clamped
+  task automatic check_frame_clamp(input int e);
+    bit [31:0] data;
+    int        expected;
+    for (int f = 0; f <= 15; f++) begin
+      expected = (f < 4) ? 4 : ((f > 12) ? 12 : f);
+      cfg_wr(ADDR_TABLE + 16'(16 * e + 8), 32'hFFFF_FFF0 | 32'(f));
+      cfg_rd(ADDR_TABLE + 16'(16 * e + 8), data);
+      if (data != 32'(expected))
+        fail($sformatf("FRAME %0d reads 0x%08h after writing fft_log2 %0d, expected %0d", e, data, f, expected));
+    end
+    cfg_wr(ADDR_TABLE + 16'(16 * e + 8), 32'h0000_000F);
+    cfg_expect(ADDR_TABLE + 16'(16 * e + 8), 32'd12, 32'hFFFF_FFFF, $sformatf("FRAME %0d after writing 15", e));
+  endtask
+
   task automatic test_registers();
     bit [31:0] data;
     bit [31:0] patterns [4] = '{32'hFFFF_FFFF, 32'h5A5A_5A5A, 32'hA5A5_A5A5, 32'h0000_0000};
@@ -1570,14 +1585,7 @@ module marshfield_dfe_tb;
         cfg_expect(ADDR_TABLE + 16'(16 * e + 4), patterns[p] & 32'h33, 32'hFFFF_FFFF, $sformatf("DECIM %0d", e));
         cfg_expect(ADDR_TABLE + 16'(16 * e + 12), patterns[p] & 32'h07FF_07FF, 32'hFFFF_FFFF, $sformatf("CP %0d", e));
       end
-      for (int f = 4; f <= 12; f++) begin
-        cfg_wr(ADDR_TABLE + 16'(16 * e + 8), 32'hFFFF_FFF0 | 32'(f));
-        cfg_expect(ADDR_TABLE + 16'(16 * e + 8), 32'(f), 32'hFFFF_FFFF, $sformatf("FRAME %0d", e));
-      end
-      cfg_wr(ADDR_TABLE + 16'(16 * e + 8), 32'h0000_000F);
-      cfg_rd(ADDR_TABLE + 16'(16 * e + 8), data);
-      if (data != 32'hF && data != 32'd12)
-        fail($sformatf("FRAME %0d reads 0x%08h after writing 15", e, data));
+      check_frame_clamp(e);
     end
 
     // Read-only and unmapped addresses
@@ -1952,6 +1960,40 @@ module marshfield_dfe_tb;
     cfg_expect(ADDR_STATUS, 32'h0, 32'h3, "STATUS after the mode W request was withdrawn");
   endtask
 
+  // RUNS THAT FOLLOW ANOTHER
+  // All three resets, with the stimulus back at its defaults, so that a test can follow
+  // another one in the same run from the state at power-up.
+  task automatic restart_bench();
+    epoch_end();
+    traffic = TRAFFIC_OFF;
+    data_kind = DATA_TONE;
+    traffic_lanes = 4'hF;
+    word_budget = -1;
+    traffic_until = -1;
+    skip_offset = -1;
+    for (int s = 0; s < LANES; s++) begin
+      dfr_skew[s] = 0;
+      ready_policy[s] = READY_HIGH;
+      ready_percent[s] = 100;
+    end
+    ready_hold = 1'b0;
+    ready_held = '0;
+    lane_expected = 4'hF;
+    core_expect_ps = 0;
+    rst_core_n = 1'b0;
+    rst_dfr_n = 1'b0;
+    rst_cfg_n = 1'b0;
+    release_resets();
+  endtask
+
+  // FRAME CLAMP
+  task automatic test_frame_clamp();
+    watchdog_ns = $realtime + 30000.0;
+    restart_bench();
+    for (int e = 0; e < 4; e++)
+      check_frame_clamp(e);
+  endtask
+
   // NUMEROLOGY SWITCH PAIRS
   // +mode=w|n +from=E +to=E, with E a reset-table entry index. Each entry keeps its step and codes and gets
   // a short frame whose symbol 0 has cp_first 16, so that window 0 of the new slot starts at the edge of the
@@ -2223,6 +2265,15 @@ module marshfield_dfe_tb;
     end
   end
 
+  // frame_clamp also runs in the sign-off list, inside the table fields of registers.
+  initial begin
+    wait (run_started);
+    if (test_name == "frame_clamp") begin
+      test_frame_clamp();
+      run_done = 1'b1;
+    end
+  end
+
   initial begin
     wait (run_started);
     if (test_name == "switch_pair") begin
@@ -2233,7 +2284,8 @@ module marshfield_dfe_tb;
 
   initial begin
     wait (run_started);
-    if (test_name != "switch_pair" && test_name != "workload" && test_name != "throughput" && test_name != "mode_switch" && test_name != "decimation_switch" && test_name != "numerology" && test_name != "timing_advance" && test_name != "ready" && test_name != "resets_alone" && test_name != "resets_together" && test_name != "registers" && test_name != "powerup" && test_name != "corner_cases") begin
+    if (test_name != "switch_pair" && test_name != "workload" && test_name != "throughput" && test_name != "mode_switch" && test_name != "decimation_switch" && test_name != "numerology" && test_name != "timing_advance" && test_name != "ready" && test_name != "resets_alone" && test_name != "resets_together" && test_name != "registers" && test_name != "powerup" && test_name != "corner_cases" &&
+        test_name != "frame_clamp") begin
       fail($sformatf("unknown run %s", test_name));
       run_done = 1'b1;
     end
