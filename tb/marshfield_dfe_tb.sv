@@ -505,10 +505,29 @@ module marshfield_dfe_tb;
     end
   end
 
+  // With index data no two samples of a lane are equal, so a take that shows the data of
+  // the lane's previous take again is a sample taken twice.
+  bit        repeat_watch = 1'b0;
+  bit        take_seen [4];
+  bit [32:0] take_last [4];
+  longint    take_last_edge [4];
+
   task automatic take_sample(input int s, input longint edge_next);
     bit [31:0] word;
+    string     marker;
     word = fft_data[32*s +: 32];
     transfers[s]++;
+    if (repeat_watch) begin
+      marker = "";
+      if (fft_symbol[s] === 1'b1)
+        marker = ", with fft_symbol both times";
+      if (take_seen[s] && take_last[s] == {fft_symbol[s] === 1'b1, word})
+        fail($sformatf("lane %0d: sample I %0d Q %0d taken at core edge %0d and again at %0d%s", s,
+                       int'($signed(word[31:16])), int'($signed(word[15:0])), take_last_edge[s], edge_next, marker));
+      take_seen[s] = 1'b1;
+      take_last[s] = {fft_symbol[s] === 1'b1, word};
+      take_last_edge[s] = edge_next;
+    end
     last_transfer_edge = edge_next;
     if (fft_symbol[s] === 1'b1) begin
       symbols_seen[s]++;
@@ -1986,6 +2005,91 @@ module marshfield_dfe_tb;
     release_resets();
   endtask
 
+  // AT THE ACKNOWLEDGE
+  // A write has taken effect in the core by the time cfg_ack rises, so a test may apply a
+  // new lane mask at that edge.
+  bit [3:0] ack_lane_expected;
+  bit       ack_lane_armed = 1'b0;
+
+  always @(posedge cfg_ack) begin
+    if (ack_lane_armed) begin
+      lane_expected = ack_lane_expected;
+      ack_lane_armed = 1'b0;
+    end
+  end
+
+  // LANE DISABLED INSIDE A WINDOW
+  // Each lane in turn is disabled by a CONTROL write, with its stream stopped at the write.
+  // The write reaches the core about 12 ns after cfg_req rises, and cfg_req rises at the next
+  // cfg_clk edge, so each try lands at another phase of the output cadence: near the first
+  // sample of a window in six tries, and 7 to 26 samples into it in four. A sample shown when the
+  // write takes effect may be taken once, and then fft_valid falls. Index data makes every
+  // sample of a lane distinct, so a sample or window start shown again is seen as a repeat.
+  localparam real DISABLE_LANDING_NS = 12.0;
+
+  task automatic disable_in_window(input dfe_entry_t entry, input int s, input real offset_ns);
+    bit [3:0] mask;
+    realtime  target;
+    real      output_ns;
+    longint   limit;
+    mask = 4'hF & ~(4'h1 << s);
+    output_ns = 0.001 * real'(dfr_ps) * real'(entry.step) / 16777216.0;
+    control_write(4'h0, 1'b0, control_numerology);
+    epoch_begin(entry, 4'hF, 1'b0);
+    control_write(4'hF, 1'b0, control_numerology);
+    traffic_set(TRAFFIC_HALF);
+    limit = core_edge + 4000;
+    while (board.win_time[s].size() < 2 && core_edge < limit)
+      wait_core_edges(1);
+    if (board.win_time[s].size() < 2) begin
+      fail($sformatf("lane disable: lane %0d shows no second window", s));
+      return;
+    end
+
+    // Window 2 starts one symbol of output periods after window 1. Window 0 is no guide,
+    // because the first start comes later than the grid.
+    target = board.win_time[s][1] + real'(entry.cp + (1 << entry.fft_log2)) * output_ns + offset_ns;
+    if (target - DISABLE_LANDING_NS - 2.5 > $realtime)
+      #(target - DISABLE_LANDING_NS - 2.5 - $realtime);
+
+    // From the acknowledge on, lane s must show no sample
+    traffic_lanes[s] = 1'b0;
+    epoch_cut();
+    ack_lane_expected = mask;
+    ack_lane_armed = 1'b1;
+    control_write(mask, 1'b0, control_numerology);
+    epoch_end();
+
+    // A flush of the FIFOs, so that the next start sees no word of this one
+    traffic = TRAFFIC_OFF;
+    #40;
+    @(negedge clk_dfr);
+    rst_dfr_n = 1'b0;
+    #20;
+    rst_dfr_n = 1'b1;
+    #40;
+    traffic_lanes = 4'hF;
+  endtask
+
+  task automatic test_lane_disable();
+    real        offsets [10] = '{-2.5, -1.5, -0.5, 0.5, 1.5, 2.5, 30.0, 55.0, 80.0, 105.0};
+    dfe_entry_t entry;
+    watchdog_ns = $realtime + 60000.0;
+    restart_bench();
+    entry = entry_245(5, 16, 16);
+    program_entry(control_numerology, entry);
+    data_kind = DATA_INDEX;
+    for (int s = 0; s < LANES; s++)
+      take_seen[s] = 1'b0;
+    repeat_watch = 1'b1;
+    for (int s = 0; s < LANES; s++)
+      foreach (offsets[j])
+        disable_in_window(entry, s, offsets[j]);
+    repeat_watch = 1'b0;
+    data_kind = DATA_TONE;
+    expect_no_drops("lanes disabled inside windows");
+  endtask
+
   // FRAME CLAMP
   task automatic test_frame_clamp();
     watchdog_ns = $realtime + 30000.0;
@@ -2261,11 +2365,21 @@ module marshfield_dfe_tb;
     wait (run_started);
     if (test_name == "corner_cases") begin
       test_corner_cases();
+      test_lane_disable();
       run_done = 1'b1;
     end
   end
 
-  // frame_clamp also runs in the sign-off list, inside the table fields of registers.
+  // Each of these also runs in the sign-off list, after the run named in brackets: lane_disable
+  // (corner_cases) and frame_clamp (registers, inside its table fields).
+  initial begin
+    wait (run_started);
+    if (test_name == "lane_disable") begin
+      test_lane_disable();
+      run_done = 1'b1;
+    end
+  end
+
   initial begin
     wait (run_started);
     if (test_name == "frame_clamp") begin
@@ -2285,7 +2399,7 @@ module marshfield_dfe_tb;
   initial begin
     wait (run_started);
     if (test_name != "switch_pair" && test_name != "workload" && test_name != "throughput" && test_name != "mode_switch" && test_name != "decimation_switch" && test_name != "numerology" && test_name != "timing_advance" && test_name != "ready" && test_name != "resets_alone" && test_name != "resets_together" && test_name != "registers" && test_name != "powerup" && test_name != "corner_cases" &&
-        test_name != "frame_clamp") begin
+        test_name != "lane_disable" && test_name != "frame_clamp") begin
       fail($sformatf("unknown run %s", test_name));
       run_done = 1'b1;
     end
