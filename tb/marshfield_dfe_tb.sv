@@ -2090,6 +2090,172 @@ module marshfield_dfe_tb;
     expect_no_drops("lanes disabled inside windows");
   endtask
 
+  // READER RATE AFTER A BACKLOG
+  // fft_ready is held low in every lane until each overlap buffer holds some hundred samples,
+  // then high. The reader has twice the rate that the Farrow can deliver, one sample every
+  // two cycles, so while the backlog drains the windows must leave at more than 1.5 times
+  // that, window starts included.
+  localparam real READER_LEAST_RATE = 0.75;     // samples a core cycle
+
+  function automatic int window_after(input int s, input realtime from);
+    for (int w = 0; w < board.win_time[s].size(); w++)
+      if (board.win_time[s][w] > from)
+        return w;
+    return -1;
+  endfunction
+
+  // Waits until every lane has started spans + 1 windows after time from
+  task automatic wait_windows_after(input realtime from, input int spans);
+    longint limit;
+    bit     done;
+    limit = core_edge + 40000;
+    do begin
+      wait_core_edges(8);
+      done = 1'b1;
+      for (int s = 0; s < LANES; s++)
+        if (window_after(s, from) < 0 || board.win_time[s].size() <= window_after(s, from) + spans)
+          done = 1'b0;
+    end while (!done && core_edge < limit);
+  endtask
+
+  // Samples of lane s from the first window start after time from to the start spans later
+  task automatic backlog_rate(input int s, input realtime from, input int spans, output int samples,
+                              output real span_ns);
+    int first;
+    first = window_after(s, from);
+    samples = 0;
+    span_ns = 0.0;
+    if (first < 0 || board.win_time[s].size() <= first + spans)
+      return;
+    samples = board.win_first[s][first + spans] - board.win_first[s][first];
+    span_ns = board.win_time[s][first + spans] - board.win_time[s][first];
+  endtask
+
+  // Mode N on entry e with frames of 2^fft_log2 samples and no CP
+  task automatic reader_backlog_n(input int e, input int fft_log2, input real hold_ns, input int spans, input bit tone);
+    dfe_entry_t entry;
+    realtime    rise;
+    int         samples;
+    real        span_ns;
+    real        rate;
+    longint     limit;
+    entry = reset_entry(e);
+    entry.fft_log2 = fft_log2;
+    entry.cp = 0;
+    entry.cp_first = 0;
+    control_write(4'h0, 1'b0, e);
+    start_epoch(entry, 4'hF, 1'b0, tone);
+    traffic_set(TRAFFIC_HALF);
+    limit = core_edge + 20000;
+    while (board.win_first[LANES-1].size() < 2 && core_edge < limit)
+      wait_core_edges(8);
+    ready_hold = 1'b1;
+    #(hold_ns);
+    ready_hold = 1'b0;
+    rise = $realtime;
+    wait_windows_after(rise, spans);
+    for (int s = 0; s < LANES; s++) begin
+      backlog_rate(s, rise, spans, samples, span_ns);
+      if (span_ns <= 0.0) begin
+        fail($sformatf("reader rate: lane %0d shows fewer than %0d windows after fft_ready rose", s, spans + 1));
+        continue;
+      end
+      rate = real'(samples) / (span_ns / (0.001 * pll_b_ps));
+      note($sformatf("reader rate, entry %0d, N = %0d, lane %0d: %0d samples in %0.1f ns (%0.3f a core cycle, %0.1f Msps) after fft_ready was held low for %0.0f ns",
+                     e, 1 << fft_log2, s, samples, span_ns, rate, 1000.0 * real'(samples) / span_ns, hold_ns));
+      if (rate < READER_LEAST_RATE)
+        fail($sformatf("reader rate, entry %0d, N = %0d, lane %0d: %0d samples in %0.1f ns, %0.3f a core cycle while the backlog drains, below %0.2f",
+                       e, 1 << fft_log2, s, samples, span_ns, rate, READER_LEAST_RATE));
+    end
+    drain(400);
+    epoch_end();
+    expect_no_drops($sformatf("the backlog on entry %0d", e));
+  endtask
+
+  // Mode W at 640 Msps, one Farrow output per input (step 1.0, decimation 1) and 16-sample
+  // windows without CP, so that the Farrow writes at the deframer's rate. After a backlog of
+  // 0.5 us the windows must leave faster than the Farrow writes, and the backlog must be gone
+  // within 2 us, as it is for any reader above 800 Msps. A reader slower than the writer
+  // fills the overlap buffer and then drops words.
+  task automatic reader_backlog_w();
+    dfe_entry_t entry;
+    realtime    rise;
+    int         samples;
+    real        span_ns;
+    int         waiting_start [4];
+    int         waiting_end [4];
+    int         seen;
+    entry = make_entry(32'h0100_0000, 0, 0, 4, 0, 0);
+    start_epoch(entry_245(4, 20, 24), 4'hF, 1'b1, 1'b1);
+    traffic_set(TRAFFIC_HALF);
+    wait_status(32'h1, 32'h1, 20000.0, "mode W");
+    drain(200);
+    epoch_end();
+
+    control_write(4'h0, 1'b1, 0);
+    start_epoch(entry, 4'hF, 1'b1, 1'b1);
+    traffic_set(TRAFFIC_FULL);
+    wait_windows_after(0.0, 4);
+
+    // Words offered and not yet taken, read at a window start of lane 0
+    seen = board.win_first[0].size();
+    while (board.win_first[0].size() == seen)
+      @(negedge clk_core_out);
+    for (int s = 0; s < LANES; s++)
+      waiting_start[s] = offered[s] - int'(transfers[s]);
+
+    ready_hold = 1'b1;
+    #500;
+    ready_hold = 1'b0;
+    rise = $realtime;
+    wait_windows_after(rise, 8);
+    for (int s = 0; s < LANES; s++) begin
+      backlog_rate(s, rise, 8, samples, span_ns);
+      if (span_ns <= 0.0) begin
+        fail($sformatf("reader rate in mode W: lane %0d shows fewer than 9 windows after fft_ready rose", s));
+        continue;
+      end
+      note($sformatf("reader rate in mode W, lane %0d: %0d samples in %0.1f ns (%0.1f Msps) after fft_ready was held low for 500 ns",
+                     s, samples, span_ns, 1000.0 * real'(samples) / span_ns));
+      if (1000.0 * real'(samples) / span_ns <= 640.0)
+        fail($sformatf("reader rate in mode W, lane %0d: %0d samples in %0.1f ns (%0.1f Msps), not above the 640 Msps that the Farrow writes",
+                       s, samples, span_ns, 1000.0 * real'(samples) / span_ns));
+    end
+
+    while ($realtime < rise + 2000.0)
+      @(negedge clk_core_out);
+    seen = board.win_first[0].size();
+    while (board.win_first[0].size() == seen)
+      @(negedge clk_core_out);
+    for (int s = 0; s < LANES; s++) begin
+      waiting_end[s] = offered[s] - int'(transfers[s]);
+      if (waiting_end[s] > waiting_start[s] + 32)
+        fail($sformatf("reader rate in mode W, lane %0d: 2 us after fft_ready rose, %0d more words wait than before it was held low",
+                       s, waiting_end[s] - waiting_start[s]));
+    end
+    drain(400);
+    epoch_end();
+    expect_no_drops("the backlog in mode W");
+  endtask
+
+  // Every entry gets a frame of 64 or 128 samples without CP. Entry 1 and entry 0 are
+  // measured in mode N, entry 0 with a longer hold for its lower rate.
+  task automatic test_reader_rate();
+    dfe_entry_t entry;
+    watchdog_ns = $realtime + 60000.0;
+    restart_bench();
+    for (int e = 0; e < 4; e++) begin
+      entry = reset_entry(e);
+      entry.fft_log2 = (e % 2 == 1) ? 6 : 7;
+      entry.cp = 0;
+      entry.cp_first = 0;
+      program_entry(e, entry);
+    end
+    reader_backlog_n(1, 6, 1500.0, 3, 1'b1);
+    reader_backlog_n(0, 7, 3000.0, 2, 1'b0);
+    reader_backlog_w();
+  endtask
+
   // FRAME CLAMP
   task automatic test_frame_clamp();
     watchdog_ns = $realtime + 30000.0;
@@ -2325,6 +2491,7 @@ module marshfield_dfe_tb;
     wait (run_started);
     if (test_name == "ready") begin
       test_ready();
+      test_reader_rate();
       run_done = 1'b1;
     end
   end
@@ -2371,11 +2538,19 @@ module marshfield_dfe_tb;
   end
 
   // Each of these also runs in the sign-off list, after the run named in brackets: lane_disable
-  // (corner_cases) and frame_clamp (registers, inside its table fields).
+  // (corner_cases), reader_rate (ready) and frame_clamp (registers, inside its table fields).
   initial begin
     wait (run_started);
     if (test_name == "lane_disable") begin
       test_lane_disable();
+      run_done = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (run_started);
+    if (test_name == "reader_rate") begin
+      test_reader_rate();
       run_done = 1'b1;
     end
   end
@@ -2399,7 +2574,7 @@ module marshfield_dfe_tb;
   initial begin
     wait (run_started);
     if (test_name != "switch_pair" && test_name != "workload" && test_name != "throughput" && test_name != "mode_switch" && test_name != "decimation_switch" && test_name != "numerology" && test_name != "timing_advance" && test_name != "ready" && test_name != "resets_alone" && test_name != "resets_together" && test_name != "registers" && test_name != "powerup" && test_name != "corner_cases" &&
-        test_name != "lane_disable" && test_name != "frame_clamp") begin
+        test_name != "lane_disable" && test_name != "reader_rate" && test_name != "frame_clamp") begin
       fail($sformatf("unknown run %s", test_name));
       run_done = 1'b1;
     end
