@@ -2006,16 +2006,23 @@ module marshfield_dfe_tb;
   endtask
 
   // AT THE ACKNOWLEDGE
-  // A write has taken effect in the core by the time cfg_ack rises, so a test may apply a
-  // new lane mask at that edge.
+  // A write has taken effect in the core by the time cfg_ack rises. At that edge a test may
+  // apply a new lane mask, and the words offered so far and the samples lane 0 took are kept.
   bit [3:0] ack_lane_expected;
   bit       ack_lane_armed = 1'b0;
+  int       ack_words [4];
+  int       ack_windows;
+  int       ack_samples;
 
   always @(posedge cfg_ack) begin
     if (ack_lane_armed) begin
       lane_expected = ack_lane_expected;
       ack_lane_armed = 1'b0;
     end
+    for (int s = 0; s < 4; s++)
+      ack_words[s] = board.model.words[s].size();
+    ack_windows = board.win_first[0].size();
+    ack_samples = board.obs_i[0].size();
   end
 
   // LANE DISABLED INSIDE A WINDOW
@@ -2256,6 +2263,114 @@ module marshfield_dfe_tb;
     reader_backlog_w();
   endtask
 
+  // NUMEROLOGY REQUEST LATE IN A SLOT
+  // Entry 1 (fft_log2 4) and entry 3 (fft_log2 5, so that its windows show where it starts)
+  // alternate in mode N. Each request is made at another point of slot X as the readers show
+  // it: in windows 10 to 12, in the CP of symbol 13 and in window 13. The words offered by the
+  // time the write is acknowledged bound how far each writer can be, since the model gives
+  // the words that each output needs. Where every writer is then short of the last
+  // SLOT_END_MARGIN outputs of slot X, the new entry must start with slot X + 1.
+  localparam int SLOT_END_MARGIN = 4;
+
+  task automatic test_slot_switch();
+    dfe_entry_t entries [2];
+    int         numbers [2] = '{1, 3};
+    int         point_window [8] = '{11, 13, 12, 12, 12, 12, 10, 13};
+    int         point_delay [8] = '{0, 0, 2, 0, 5, 0, 5, 6};
+    bit         point_past [8] = '{1'b0, 1'b0, 1'b1, 1'b0, 1'b1, 1'b1, 1'b0, 1'b0};   // delay counted from the window's end
+    int         request_slot [8];
+    int         request_words [8][4];
+    int         request_window [8];
+    int         request_samples [8];
+    int         request_to [8];
+    int         current;
+    int         slot;
+    int         n;
+    int         first;
+    int         length;
+    int         slot_end;
+    int         done;
+    int         ahead;
+    int         lowest;
+    int         symbol13;
+    int         started;
+    real        period_ns;
+    longint     limit;
+    watchdog_ns = $realtime + 120000.0;
+    restart_bench();
+    entries[0] = entry_245(4, 18, 22);
+    entries[1] = make_entry(32'h0535_5555, 2, 1, 5, 20, 16);
+    control_write(4'h0, 1'b0, numbers[0]);
+    program_entry(numbers[1], entries[1]);
+    start_epoch(entries[0], 4'hF, 1'b0, 1'b1);
+    traffic_set(TRAFFIC_HALF);
+
+    current = 0;
+    for (int r = 0; r < 8; r++) begin
+      n = 1 << entries[current].fft_log2;
+      period_ns = 0.001 * real'(dfr_ps) * real'(entries[current].step) / 16777216.0;
+      slot = board.win_first[0].size() / SLOT_SYMBOLS;
+      if (board.win_first[0].size() > slot * SLOT_SYMBOLS + point_window[r])
+        slot++;
+      limit = core_edge + 40000;
+      while (board.win_first[0].size() <= slot * SLOT_SYMBOLS + point_window[r] && core_edge < limit)
+        @(negedge clk_core_out);
+      #(period_ns * real'(point_delay[r] + (point_past[r] ? n : 0)));
+      request_to[r] = 1 - current;
+      epoch_request(numbers[request_to[r]]);
+      control_write(control_lanes, control_mode, numbers[request_to[r]]);
+      request_slot[r] = slot;
+      for (int s = 0; s < 4; s++)
+        request_words[r][s] = ack_words[s];
+      request_window[r] = ack_windows - 1;
+      request_samples[r] = ack_samples;
+      cfg_expect(ADDR_STATUS, 32'h40, 32'h40, "STATUS right after a numerology request late in a slot");
+      wait_status(32'h70, 32'(numbers[request_to[r]]) << 4, 40000.0,
+                  $sformatf("numerology %0d in the readers", numbers[request_to[r]]));
+      current = request_to[r];
+    end
+    #500;
+    drain(400);
+    epoch_end();
+    expect_no_drops("numerology requests late in slots");
+
+    // Where each writer was, and the slot at which the new entry started
+    for (int r = 0; r < 8; r++) begin
+      slot = request_slot[r];
+      if (board.model.lane[0].slot_base.size() <= slot + 1) begin
+        fail($sformatf("slot switch request %0d: the model has no end of slot %0d", r, slot));
+        continue;
+      end
+      ahead = -1000000;
+      for (int s = 0; s < LANES; s++) begin
+        done = -1;
+        for (int k = 0; k < board.model.lane[s].out.size() && board.model.lane[s].out[k].word <= request_words[r][s]; k++)
+          done = k;
+        if (board.model.lane[s].slot_base.size() > slot + 1 &&
+            done - (board.model.lane[s].slot_base[slot + 1] - 1) > ahead)
+          ahead = done - (board.model.lane[s].slot_base[slot + 1] - 1);
+      end
+      slot_end = board.model.lane[0].slot_base[slot + 1] - board.model.lane[0].slot_base[slot];
+      void'(board.model.window(0, request_window[r], 0, first, length));
+      lowest = first + request_samples[r] - board.win_first[0][request_window[r]] - 1 - board.model.lane[0].slot_base[slot];
+      symbol13 = slot_end - (1 << entries[1 - request_to[r]].fft_log2) - entries[1 - request_to[r]].cp;
+      started = -1;
+      for (int j = slot + 1; j * SLOT_SYMBOLS < board.win_first[0].size() && started < 0; j++)
+        if (board.observed_length(0, j * SLOT_SYMBOLS) == (1 << entries[request_to[r]].fft_log2))
+          started = j;
+      note($sformatf("slot switch request %0d to entry %0d in slot %0d: writers between outputs %0d and %0d of a %0d-output slot whose symbol 13 starts at %0d, entry %0d starts with slot %0d",
+                     r, numbers[request_to[r]], slot, lowest, slot_end - 1 + ahead, slot_end, symbol13,
+                     numbers[request_to[r]], started));
+      if (ahead <= -SLOT_END_MARGIN && started != slot + 1)
+        fail($sformatf("slot switch request %0d to entry %0d, made while every writer was in slot %0d at most at output %0d of %0d (symbol 13 from %0d): entry %0d starts with slot %0d, expected %0d",
+                       r, numbers[request_to[r]], slot, slot_end - 1 + ahead, slot_end, symbol13,
+                       numbers[request_to[r]], started, slot + 1));
+      else if (started != slot + 1 && started != slot + 2)
+        fail($sformatf("slot switch request %0d to entry %0d in slot %0d: entry %0d starts with slot %0d", r,
+                       numbers[request_to[r]], slot, numbers[request_to[r]], started));
+    end
+  endtask
+
   // FRAME CLAMP
   task automatic test_frame_clamp();
     watchdog_ns = $realtime + 30000.0;
@@ -2475,6 +2590,7 @@ module marshfield_dfe_tb;
     wait (run_started);
     if (test_name == "numerology") begin
       test_numerology();
+      test_slot_switch();
       run_done = 1'b1;
     end
   end
@@ -2538,7 +2654,8 @@ module marshfield_dfe_tb;
   end
 
   // Each of these also runs in the sign-off list, after the run named in brackets: lane_disable
-  // (corner_cases), reader_rate (ready) and frame_clamp (registers, inside its table fields).
+  // (corner_cases), reader_rate (ready), slot_switch (numerology) and frame_clamp (registers,
+  // inside its table fields).
   initial begin
     wait (run_started);
     if (test_name == "lane_disable") begin
@@ -2551,6 +2668,14 @@ module marshfield_dfe_tb;
     wait (run_started);
     if (test_name == "reader_rate") begin
       test_reader_rate();
+      run_done = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (run_started);
+    if (test_name == "slot_switch") begin
+      test_slot_switch();
       run_done = 1'b1;
     end
   end
@@ -2574,7 +2699,7 @@ module marshfield_dfe_tb;
   initial begin
     wait (run_started);
     if (test_name != "switch_pair" && test_name != "workload" && test_name != "throughput" && test_name != "mode_switch" && test_name != "decimation_switch" && test_name != "numerology" && test_name != "timing_advance" && test_name != "ready" && test_name != "resets_alone" && test_name != "resets_together" && test_name != "registers" && test_name != "powerup" && test_name != "corner_cases" &&
-        test_name != "lane_disable" && test_name != "reader_rate" && test_name != "frame_clamp") begin
+        test_name != "lane_disable" && test_name != "reader_rate" && test_name != "slot_switch" && test_name != "frame_clamp") begin
       fail($sformatf("unknown run %s", test_name));
       run_done = 1'b1;
     end
