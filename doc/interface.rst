@@ -89,7 +89,9 @@ waits for data. The output flops load when ``fft_ready`` is high or
 A disabled lane shows ``fft_valid`` low. Windows start in every enabled lane
 in the same core cycle, and WINDOWS counts the starts. A restart (a lane-enable
 change, a core reset or a deframer reset) cuts a window in progress.
-``fft_valid`` falls, and the next window begins with ``fft_symbol``.
+``fft_valid`` falls, and the next window begins with ``fft_symbol``. A window
+whose start is counted and whose first sample has not left when the restart
+comes is counted but never shown.
 
 ``clk_core_out`` has no pulse shorter than the running clock's steady phases,
 and in mode W its steady low phase is 307.3 ps at SS and 336.0 ps at FF, under
