@@ -661,3 +661,77 @@ both netlists; the chains are balanced; ``clk_core_out`` lies within a ps of
 the FFT port flops' mean on trial b; and no register of the timing-advance
 path changed.
 
+
+Seventh review: lane restart, reader rate, slot-end guard and FRAME clamp of release 1.4
+---------------------------------------------------------------------------------------
+
+Release 1.4 mends four faults seen at the ports (run 21): a lane disabled in a
+window showed a sample twice, the aligner's reader gave one sample every two
+cycles, a numerology request in a slot's last symbol switched a slot late, and
+FRAME read back unclamped. The reader now takes both samples of each word it
+reads, with six credits and a five-entry skid buffer. Before the layout was
+signed off, the four RTL changes and the new Specification text were read by a
+reviewer who had no part in them. The reviewer worked the credit loop, window
+starts on odd and even indices, partial last words, a reader that catches up
+with the writer, restarts in each cycle of the read pipeline, the numerology
+guard and the clamp through the RTL, and ran a unit bench of the aligner, the
+egress, the framer and the SRAM model (about 700 runs with random, bursty and
+long-low ``fft_ready``, offsets 0 to 40, FFT sizes 16 to 64 and repeated
+switches) and the twelve bench runs. The formal proof, the netlist runs and
+the sign-off were not run for the review.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 7 33 20
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1
+     - With window readiness at two of six credits, a window could start
+       while four samples of the previous window still waited in the egress.
+       With ``fft_ready`` low, then high for the four cycles before the
+       window's first sample, that sample reached the port 285 cycles after
+       its start decision in the unit bench (80 late windows in 90 runs), so a
+       timing-advance word seven cycles ahead moved a later window.
+     - medium
+     - Readiness needs three credits, which leave at most three samples
+       ahead of the first (commit ``c48a8b2``). The unit bench then showed no
+       late window in 98 runs.
+     - timing_advance run; the unit bench (review only).
+   * - 2
+     - The design-review fault patches ``ready_registered`` and
+       ``ready_alone_holds`` changed lines of the two-entry egress and no
+       longer applied, so the sign-off's fault check could not put DR1 and
+       the second review's case 2 back.
+     - medium
+     - Both patches rebased onto the five-entry egress (commit ``fc92e49``).
+     - the sign-off's faults check (ready run).
+   * - 3
+     - The Specification said that a read takes both samples when they are
+       committed and in the window, and left out that it also needs two
+       credits.
+     - low
+     - The Specification (Overlap buffers) names the two credits.
+     - text.
+   * - 4
+     - The Specification still spoke of three restart cycles, which are four
+       after a lane-enable change, and the implementation notes' table of
+       flops without a reset named the old guard flops and missed
+       ``tag_pair``, ``upper_sample`` and ``upper_valid``.
+     - low
+     - Both texts corrected.
+     - text.
+
+The reviewer also checked these and found them to hold: the egress never held
+more than six samples and the credits stayed within 0 to 6 with no deadlock,
+with up to 36 samples taken back to back; a window's first read always had
+two credits; odd and even starts, 16-sample windows, a partial last word, an
+even start with one committed sample and the window's last single sample; a
+lane whose enable falls gets four clocked reset edges, no window starts or is
+counted in the change cycle, and the FIFO read is blocked through it; no
+combinational loop; the guard keeps every compared slot number current and
+covers the one tick that could come before the target reaches the lanes; and
+the clamp gives the same entries as before.
