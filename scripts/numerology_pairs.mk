@@ -131,10 +131,11 @@ numerology-pairs-ready-case: $(PAIRS_OUT)/pairs
 # FARROW OUTPUT TIMES AT RATE STEPS
 # The bench's mode-switch runs through the probe: the decimation_switch run on entries
 # 0, 1 and 3 (five W to N and N to W steps each), the mode_switch run and the numerology
-# run. A run is a list of plusargs joined by commas. It passes as a pair run does.
+# run, whose two switches are followed by the eight of its slot-switch requests. A run is
+# a list of plusargs joined by commas. It passes as a pair run does.
 FARROW_TIME_RUNS := test=decimation_switch,seed=13,entry=0,switches=0 test=decimation_switch,seed=13,entry=1,switches=0 \
     test=decimation_switch,seed=13,entry=3,switches=0 test=mode_switch,seed=4,switches=0 \
-    test=numerology,seed=5,switches=2
+    test=numerology,seed=5,switches=10
 
 farrow-time: $(PAIRS_OUT)/pairs
 	@rm -rf $(PAIRS_OUT)/farrow_time && mkdir -p $(PAIRS_OUT)/farrow_time
