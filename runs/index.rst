@@ -37,6 +37,8 @@ Run  What                          Stage        WNS (ps)  TNS    Hold      Overf
 19c  area: b, repair free, HB      sign-off     +11.9     0      +11.7 ps  1         0      start 66.9%, slack only
 19d  shared units fenced (1.2)     routed       +0.75     0      +8.5 ps   n/a       0      not kept, 74.9%
 20   release 1.3, area recovery    sign-off     +7.7      0      +7.0 ps   1         0      SIGNOFF PASS, 70.0%
+21a  port faults, two credits      sign-off     +9.2      0      +7.1 ps   n/a       0      slack only, not kept
+21   release 1.4, port faults      sign-off     +6.2      0      +9.5 ps   0         0      SIGNOFF PASS, 70.4%
 ===  ============================  ===========  ========  =====  ========  ========  =====  ==========================
 
 Records of the runs that decided something:
@@ -60,6 +62,7 @@ Records of the runs that decided something:
 * ``018-release-1-2.rst``
 * ``019-area-recovery.rst`` (runs 19a to 19d)
 * ``020-release-1-3.rst``
+* ``021-release-1-4.rst`` (runs 21a and 21)
 
 ``signoff.csv`` holds the main figures of the last recorded sign-off run
 (``signoff run --record``), which the sign-off command compares later runs with.
