@@ -662,8 +662,8 @@ the FFT port flops' mean on trial b; and no register of the timing-advance
 path changed.
 
 
-Seventh review: lane restart, reader rate, slot-end guard and FRAME clamp of release 1.4
----------------------------------------------------------------------------------------
+Seventh review: port faults of release 1.4
+------------------------------------------
 
 Release 1.4 mends four faults seen at the ports (run 21): a lane disabled in a
 window showed a sample twice, the aligner's reader gave one sample every two

@@ -176,13 +176,13 @@ The chains are stitched after global placement (``flow/scan_stitch.tcl``):
   port), found by walking its clock net back through gates and buffers to the
   tree's root.
 * The core is swept in bands of 4.32 um from the south edge, west to east and
-  back, and the sweep is cut into eight runs of equal length (2,696 or 2,697
-  flops in release 1.3).
+  back, and the sweep is cut into eight runs of equal length (2,766 or 2,767
+  flops in release 1.4).
 * A synchronizer's first stage is moved just ahead of its second stage, and no
   cut falls between them.
 * Within a run the deframer and register-port flops go first, so a chain
-  changes tree at most twice. Ten lockup latches (DLLx1, on the launching
-  flop's clock) sit at the changes.
+  changes tree at most twice. Lockup latches (DLLx1, on the launching flop's
+  clock) sit at the changes, nine in release 1.4.
 * ``scan_out[i]`` is the last QN through an AND2 with the buffered
   ``test_mode``, and ``scan_in[i]`` gets a port buffer if placement left it
   none. The chain order is written to ``build/layout/scan_chains.txt``, which the

@@ -6,8 +6,35 @@ RF deframer and the FFT engine of the modem top. The deframer port is on the
 west edge, the FFT port and ``clk_core_out`` on the east edge, and the
 register port, clocks, resets and scan on the south edge. Ports, registers and
 the software sequences are in the Interface notes. Every figure below is from
-run 20, the release run of release 1.3 on the layout that ``make flow`` builds
+run 21, the release run of release 1.4 on the layout that ``make flow`` builds
 at the release commit, unless it says otherwise.
+
+Changes in release 1.4
+----------------------
+
+Release 1.4 mends four faults that were seen at the ports (run 21). For the
+modem top:
+
+* A lane disabled inside a window no longer shows its last sample twice, and
+  a window's first sample is no longer shown twice with ``fft_symbol``.
+* The window reader takes both samples of each word it reads, so a lane's
+  windows leave at up to one sample a core cycle while its overlap buffer
+  holds a backlog (one every two cycles before). With ``fft_ready`` high,
+  ``fft_valid`` can now stay high for a whole window, and the FFT engine must
+  take a sample in every ``clk_core_out`` cycle to keep up. The port protocol
+  is unchanged.
+* A numerology request made while the writers are in a slot's last symbol
+  switches at the next slot, as the Interface notes state.
+* FRAME e reads back fft_log2 as it is used, clamped to 4 to 12.
+* The die, every pin and the pin order are still those of release 1.0, held
+  by the sign-off's frozen check. No register address, port or software
+  sequence changed. The Interface notes correct the register port's rise
+  bound (at most 7 cfg_clk + 6 core_clk cycles) and add rules that were
+  missing (CONTROL, Deframer port, FFT port, Resets at the ports).
+* The timing models and stand-alone constraints under ``views/`` were rebuilt
+  from the new layout. The LEF and the pin list are unchanged.
+* The figures below are those of the new layout, and each table says what
+  moved.
 
 Changes in release 1.3
 ----------------------
@@ -112,16 +139,16 @@ top. Skew is the spread of the arrivals within one clock.
 ============== ======= ============= ============= ============= =============
 Clock pin      Mode    Tree          Insertion SS  Insertion FF  Skew SS
 ============== ======= ============= ============= ============= =============
-``clk_pll_a``  w       core          341.2 ps      218.8 ps      23.3 ps
-``clk_pll_b``  n       core          321.0 ps      204.8 ps      19.0 ps
-``clk_dfr``    w, n    deframer      352.8 ps      201.9 ps      17.0 ps
-``clk_cfg``    w, n    register port 345.1 ps      188.0 ps      5.6 ps
-``clk_scan``   shift   all three     354.0 ps      199.5 ps      37.1 ps
+``clk_pll_a``  w       core          350.7 ps      225.5 ps      24.3 ps
+``clk_pll_b``  n       core          330.6 ps      210.4 ps      32.4 ps
+``clk_dfr``    w, n    deframer      345.8 ps      200.2 ps      17.9 ps
+``clk_cfg``    w, n    register port 354.4 ps      194.5 ps      9.5 ps
+``clk_scan``   shift   all three     355.3 ps      195.4 ps      45.9 ps
 ============== ======= ============= ============= ============= =============
 
 The core tree's figures count from the PLL pin through the clock mux, and the
-generated core_clk's latest register lies 359.7 ps after ``clk_pll_a`` at SS
-in mode w (release 1.2: 369.3 ps). In shift the three trees run on ``clk_scan``, and the skew given is
+generated core_clk's latest register lies 357.5 ps after ``clk_pll_a`` at SS
+in mode w (release 1.3: 359.7 ps). In shift the three trees run on ``clk_scan``, and the skew given is
 that of all three together. The deframer and register-port trees are padded
 to stop about 10 ps short of the core tree's arrival under scan_clk, which
 keeps scan_clk's insertion under the specification's 380 ps (release 1.1:
@@ -129,8 +156,8 @@ keeps scan_clk's insertion under the specification's 380 ps (release 1.1:
 well.
 
 ``clk_core_out`` is a sink of the core tree with its own port buffer. The tree
-stage aims its edge at the mean edge of the FFT port flops, and it lies 10.9
-ps from that mean at SS and 4.4 ps at FF (clock check, run 20).
+stage aims its edge at the mean edge of the FFT port flops, and it lies 6.5
+ps from that mean at SS and 3.5 ps at FF (clock check, run 21).
 
 FFT port timing
 ---------------
@@ -145,9 +172,10 @@ the tester drives the port, and it is timed against the core clock's mean
 arrival there.
 
 The worst FFT port paths of run 13 and the other named risks are in its run
-record (``runs/013-release.rst``), and run 20's worst path is the same one, at
-+7.7 ps (``fft_ready[3]`` into the egress, ``runs/020-release-1-3.rst``). The
-FFT port's worst hold at FF is +26.3 ps (``fft_data[107]``, modes w and n). ``fft_ready`` into the egress hold enables
+record (``runs/013-release.rst``), and run 21's worst path is the same one, at
++6.2 ps (``fft_ready[1]`` into the egress, ``runs/021-release-1-4.rst``). The
+FFT outputs' worst setup at SS is +23.7 ps (``fft_valid[1]``, mode w), and the
+FFT port's worst hold at FF is +26.9 ps (``fft_data[42]``, modes w and n). ``fft_ready`` into the egress hold enables
 is the tightest path of the block in mode w at SS.
 
 Port budgets
@@ -208,7 +236,7 @@ Power and supply
 
 The supply pins are ``VDD`` and ``VSS`` on M9 (20 and 21 stripes). The specification holds the block's static IR drop within 3% per
 rail at SS, with every M9 pin shape taken as an ideal source. The block drops
-1.62% on VDD and 1.56% on VSS (run 20). The modem top adds its own grid drop on top of that, so the top's
+1.63% on VDD and 1.56% on VSS (run 21). The modem top adds its own grid drop on top of that, so the top's
 budget must leave room for both.
 
 Power per mode, from ``make power-modes`` on the release layout with the
@@ -225,23 +253,24 @@ estimates.
 ====== ========= ========= ========= ========= ==========
 Mode   Activity  SS (mW)   TT (mW)   Clock SS  Leakage SS
 ====== ========= ========= ========= ========= ==========
-w      workload  217.2     231.3     15.6      4.0
+w      workload  217.2     231.6     15.9      4.0
 w      idle      69.6      69.1      1.6       3.9
-n      workload  144.9     151.6     8.3       4.1
-n      idle      68.5      67.7      0.9       3.9
+n      workload  144.9     151.7     8.5       4.1
+n      idle      68.5      67.8      1.0       3.9
 ====== ========= ========= ========= ========= ==========
 
-Release 1.2 gave 223.3 mW for mode w's workload at SS and 148.1 mW for mode
-n (release 1.1: 223.1 and 147.9 mW, release 1.0: 216.9 mW for mode w). The
-sign-off's own power check gives 200 mW at SS for mode w (release 1.2: 204.8
-mW), averaged over the whole workload run, reset and set-up included.
+Release 1.3 gave the same workload figures at SS to 0.1 mW (TT 231.3 and
+151.6 mW), release 1.2 223.3 and 148.1 mW (release 1.1: 223.1 and 147.9 mW,
+release 1.0: 216.9 mW for mode w). The sign-off's own power check gives 200.2
+mW at SS for mode w (release 1.3: 200 mW), averaged over the whole workload
+run, reset and set-up included.
 
 Scan
 ----
 
 Full scan runs in eight chains stitched by location over the whole die, with
-2,696 to 2,697 flops each and 10 lockup latches (``scan_lockup_*``, DLLx1) where
-a chain passes from one clock tree to another, in release 1.3's layout. The
+2,766 to 2,767 flops each and 9 lockup latches (``scan_lockup_*``, DLLx1) where
+a chain passes from one clock tree to another, in release 1.4's layout. The
 lengths and the latches follow the netlist and the placement, so they change
 with each release. ``scan_in[7:0]`` and
 ``scan_out[7:0]`` are on the south edge, and each ``scan_out`` is gated by
@@ -297,18 +326,15 @@ the arcs of each port timed against ``clk_core_out`` by its own credit. The
 ``clk_core_out``, as this note asks, and are optimistic by up to 49.3 ps
 against any other reference.
 
-With both corrections every port slack of the models lay within the check's
-tolerance of flat timing, in every mode and corner, on the run 18 layout of
-release 1.2. On release 1.3's layout (run 20) modes n and shift still pass
-(largest gaps 40.31 ps on ``cfg_rdata[14]`` setup at SS, against 50 ps, and
-59.83 ps on ``fft_data[51]`` in shift, against 100 ps), but in mode w 23 FFT
-port slacks at SS, 8 at TT and 3 at FF lie 7.1 to 9.9 ps from flat timing,
-over the check's 7.09 ps: all are bits of lane 1's ``fft_data[63:32]``, and
-on every one the model is pessimistic, its slack below the flat one (largest
-``fft_data[41]`` hold at SS, 75.10 ps against 84.99 ps). A top that closes
-on the models therefore keeps up to 9.9 ps more margin on those bits than
-the block needs. The cause was not found; the miss is listed in the pending
-list (``handoff_model_gap``).
+With both corrections every port slack of the models lies within the check's
+tolerance of flat timing, in every mode and corner, on release 1.4's layout
+(run 21: 916 ports in modes w and n, 918 in shift; largest gaps 46.79 ps on
+``cfg_ack`` setup at SS, against 50 ps, and 33.02 ps on ``fft_data[84]`` in
+shift, against 100 ps). On release 1.3's layout (run 20) the mode w models
+put 23 of lane 1's ``fft_data`` slacks at SS 7.1 to 9.9 ps below flat timing,
+over the check's 7.09 ps, pessimistic on every one. The cause was not found
+there, and it may return with another layout, so ``make handoff-checks`` must
+pass on every release layout before a top closes on the models.
 
 The register-port budgets are held to a register's clock
 pin in the block, which the top sees as a fixed arrival without the shared

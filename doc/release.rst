@@ -1,6 +1,138 @@
 Releases
 ========
 
+Release 1.4
+-----------
+
+Release 1.4 of ``marshfield_dfe`` mends four faults that were seen at the
+ports of release 1.3, on release 1.0's die, pins and pin order. The release
+run (run 21, ``runs/021-release-1-4.rst``) was made from a clean clone with an
+empty build folder and the lock's files beside it, so that the sign-off
+compared the model, the pending list and the limits with their locked copies.
+
+What changed and why
+~~~~~~~~~~~~~~~~~~~~
+
+* A lane disabled inside a window showed the sample in flight twice, because
+  the lane's clock gates missed one edge before its restart. The sequencer now
+  raises the restart in the cycle in which the lane enable changes.
+* The window reader gave one sample every two core cycles, below the Farrow's
+  rate for short windows without CP in mode W, where the FIFOs then dropped
+  words. The reader now takes both samples of each word it reads, and gives
+  one sample a cycle. The aligner holds six credits and the egress has five
+  skid entries, which the six-cycle credit loop needs. A window is ready with
+  three credits, which keeps the timing-advance bound (seventh design
+  review).
+* A numerology request made while a writer was in a slot's last symbol
+  switched one slot late. The sequencer now holds a request back only while a
+  writer is at its slot's last sample.
+* FRAME e read back the value written. The field is now stored clamped.
+
+Each fault has a bench test that fails on release 1.3's RTL and passes on
+this one (run 21). Two design-review fault patches were rebased onto the new
+egress. The Interface notes and the Specification also correct three
+statements (the register port's rise bound, the timing-advance margin and
+the mode-switch pause) and add eight rules that were missing.
+
+Figures against release 1.3
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Both from clean clones: release 1.3 from run 20, release 1.4 from run 21.
+
+=================================== ===================== =====================
+Figure                              Release 1.3           Release 1.4
+=================================== ===================== =====================
+Cells synthesized (registers)       89,281 (21,601)       90,717 (22,161)
+Starting utilization                67.0%                 67.8%
+Cell area routed                    15,245 um2            15,416 um2
+Utilization routed                  70.0%                 70.4%
+Setup, w SS                         +7.7 ps               +6.2 ps
+Hold, worst (FF)                    +7.0 ps (shift)       +9.5 ps (shift)
+FFT output setup, w SS              +42.9 ps              +23.7 ps
+Power, w workload SS (with macros)  217.2 mW              217.2 mW
+Power, n workload SS (with macros)  144.9 mW              144.9 mW
+Static IR drop VDD / VSS            1.62% / 1.56%         1.63% / 1.56%
+Insertion core w / n / shift        359.7 / 330.1 /       357.5 / 328.0 /
+                                    367.7 ps              368.8 ps
+Insertion dfr / cfg / scan shift    352.8 / 345.1 /       345.8 / 354.4 /
+                                    354.0 ps              355.3 ps
+Insertion ``clk_pll_a`` / ``b``     341.2 / 321.0 ps      350.7 / 330.6 ps
+Skew core / dfr / cfg               23.9 / 17.0 / 5.6 ps  19.3 / 17.9 / 9.5 ps
+Skew scan / shift trees             23.4 / 37.1 ps        32.4 / 45.9 ps
+``clk_core_out`` offset SS / FF     9.6 / 4.4 ps          6.5 / 3.5 ps
+SLVT share                          23.1%                 22.6%
+Throughput W / N                    2.8209 / 1.4749 Gsps  2.8209 / 1.4749 Gsps
+Reader rate after a backlog (N)     0.485 a cycle         0.941 to 0.970
+FIFO fill at which ready may rise   50 words              54 words
+Mutants caught                      29 of 30, 20 of 20    29 of 30, 20 of 20
+Coverage, lines / branches          99.7% / 99.2%         99.7% / 99.3%
+Shortest phase, registers, SS / FF  346.4 / 352.1 ps      350.4 / 353.1 ps
+Shortest phase, clk_core_out        348.1 / 353.4 ps      350.2 / 353.1 ps
+Shortest phase, merge gate          343.8 / 348.6 ps      343.4 / 348.6 ps
+=================================== ===================== =====================
+
+The 560 new registers are the egress's three more skid entries and the
+aligner's upper-sample register in each lane. The worst setup path is still
+``fft_ready`` into the egress data flops, now 1.5 ps closer, and the FFT
+outputs lost 19 ps of their margin with the new egress; every mode and corner
+still passes. The register-port and ``clk_pll_a`` trees came out about 9 ps
+later, and the shift trees' common skew 8.8 ps wider, with the flow's tree
+settings unchanged; every figure is within the specification's 380 ps and
+60 ps. No uncertainty, derate or budget was changed.
+
+Verdicts of the release run
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+All in one clean clone with an empty build folder and the lock's files beside
+it, in this order.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Command
+     - Verdict
+   * - ``make signoff SIGNOFF_ARGS=--record`` (commit ``9e0b031``)
+     - stopped after its sign-off run failed the rebuilt check (2 of 14),
+       since the committed views were release 1.3's; the views it built were
+       committed (``8be9c8e``)
+   * - ``make signoff SIGNOFF_ARGS=--record`` (commit ``fa7d9f8``, nothing
+       rebuilt before the sign-off run)
+     - SIGNOFF PASS, 31 checks (lock 3 of 3, rebuilt 14 of 14, frozen, faults
+       11 of 11, mutants, coverage and goals among them; antenna, levels and
+       record not applicable), record written (``ed49b21``). Own checks: 18
+       of 22 passed; failed the listed starting utilization, timed
+       mode-switch run and headroom pairs, and the output-time runs, whose
+       probe expected two switches of the numerology run where the bench now
+       makes ten
+   * - ``make own-check-farrow-time`` and the summary (commit ``64e080b``)
+     - PASS; own checks 19 of 22, the three listed failing
+   * - ``make handoff-checks`` and ``make handoff-cases``
+     - PASS: every SDC, model and the abstract; all three bad views refused
+
+No separate ``signoff run --release`` was made for release 1.4. CI_LINE
+
+What stays open
+~~~~~~~~~~~~~~~
+
+Each is listed in ``signoff/pending`` with its figure, but the last, which is
+written in run 21.
+
+* The starting utilization of the netlist on release 1.0's outline is 67.8%
+  against 62%. The half-band decimators and the Farrow limit it, and the
+  reader's egress entries added 0.8 point.
+* The timed mode-switch run: no watched point keeps both phases at half a
+  pll_a period, and its bench fails on ``scan_out[5]``, unknown during the
+  test-mode uses, on this layout.
+* Ready raised only when the FIFOs hold 56 words (W) or 57 (N), with the
+  slot-ending decision soon after, overflows them as the lanes resume
+  reading, for every switch pair. Two N pairs of that run no longer reach the
+  backlog that the run aims at.
+* Mutant 28 survives; a property proof shows that the value it changes is
+  never read.
+* Four breaches of the test-mode rules show nothing in a zero-delay netlist
+  run and are not simulated as refused cases (run 20), and the cause of the
+  mode w model gap on release 1.3's layout was not found.
+
 Release 1.3
 -----------
 

@@ -789,7 +789,7 @@ gate's own output keeps the trim's share, about 11 ps at SS and 6 ps at FF,
 because the trim lies ahead of it, and the trim cannot move behind it without
 adding its delay to the scan clock's insertion. The timed mode-switch run on
 each release's layout gives its figures (run 18 for release 1.2, run 20 for
-release 1.3).
+release 1.3, run 21 for release 1.4).
 
 select_a is a core_clk flop in the sequencer that ``rst_core_n`` clears
 asynchronously to 0, so the block always starts on pll_b (design review, DR3).
