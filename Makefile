@@ -136,7 +136,7 @@ clean:
 # (exit 0) while every failure is listed in signoff/pending or tb/pending.
 SIGNOFF = signoff run signoff/marshfield_dfe.toml
 
-.PHONY: bench mutants early routed layout-checks test signoff
+.PHONY: bench mutants early routed layout-checks rtl-equivalence routed-equivalence test signoff
 
 bench:
 	$(SIGNOFF) --only lock,design,bench --out build/signoff/bench
@@ -157,10 +157,21 @@ routed: $(LAYOUT_DIR)/final.odb
 
 layout-checks: check_floorplan check_floorplan_cases routing-clean-case
 
-# The parts run side by side: the mutant run beside synthesis and placement, the early
-# run beside the clock tree and routing, and equivalence beside the routed checks.
+# The equivalence checker gives no answer on release 1.4's netlists (signoff/pending,
+# equivalence_checker), so here the sign-off's rtl check (the synthesized netlist
+# against the RTL) and equiv check (the routed netlist against the synthesized one)
+# stand in for it. make equivalence and make equivalence-cases still run the checker.
+rtl-equivalence: $(NETLIST)
+	$(SIGNOFF) --only lock,rtl --out build/signoff/rtl
+
+routed-equivalence: $(LAYOUT_DIR)/final.odb
+	$(SIGNOFF) --only lock,equiv --out build/signoff/equiv
+
+# The parts run side by side: the mutant run and the rtl check beside synthesis and
+# placement, the early run beside the clock tree and routing, and the equiv check beside
+# the routed checks.
 TEST_JOBS ?= 4
-TEST_PARTS = mutants early layout-checks routed equivalence equivalence-cases own-checks-case
+TEST_PARTS = mutants rtl-equivalence early layout-checks routed routed-equivalence own-checks-case
 
 test:
 	$(MAKE) -j $(TEST_JOBS) --output-sync=target $(TEST_PARTS)

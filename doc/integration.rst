@@ -33,8 +33,12 @@ modem top:
   missing (CONTROL, Deframer port, FFT port, Resets at the ports).
 * The timing models and stand-alone constraints under ``views/`` were rebuilt
   from the new layout. The LEF and the pin list are unchanged.
-* The figures below are those of the new layout, and each table says what
-  moved.
+* The figures below are those of the new layout. Against release 1.3 the
+  worst setup fell from +7.7 to +6.2 ps and the FFT outputs' setup from
+  +42.9 to +23.7 ps, hold rose from +7.0 to +9.5 ps, ``clk_pll_a``,
+  ``clk_pll_b`` and ``clk_cfg`` came out 9 to 10 ps later and ``clk_dfr``
+  7 ps earlier, and ``clk_core_out`` now lies 6.5 ps from the FFT port
+  flops. Power is unchanged to 0.3 mW.
 
 Changes in release 1.3
 ----------------------
