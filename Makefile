@@ -161,15 +161,16 @@ layout-checks: check_floorplan check_floorplan_cases routing-clean-case
 # equivalence_checker), so here the sign-off's rtl check (the synthesized netlist
 # against the RTL) and equiv check (the routed netlist against the synthesized one)
 # stand in for it. make equivalence and make equivalence-cases still run the checker.
-rtl-equivalence: $(NETLIST)
+# The sign-off reads its files list whole, so both wait for the routed layout.
+rtl-equivalence: $(NETLIST) $(LAYOUT_DIR)/final.odb
 	$(SIGNOFF) --only lock,rtl --out build/signoff/rtl
 
 routed-equivalence: $(LAYOUT_DIR)/final.odb
 	$(SIGNOFF) --only lock,equiv --out build/signoff/equiv
 
-# The parts run side by side: the mutant run and the rtl check beside synthesis and
-# placement, the early run beside the clock tree and routing, and the equiv check beside
-# the routed checks.
+# The parts run side by side: the mutant run beside synthesis and placement, the early
+# run beside the clock tree and routing, and the rtl and equiv checks beside the routed
+# checks.
 TEST_JOBS ?= 4
 TEST_PARTS = mutants rtl-equivalence early layout-checks routed routed-equivalence own-checks-case
 
