@@ -299,8 +299,8 @@ committed ones to those just built.
 View                Made by                                      Checked against
 =================== ============================================ ========================================================
 Database, DEF, GDS  ``make flow``, GDS merged in KLayout          the sign-off's DRC, LVS and GDS checks
-Netlist             final stage, scan stitched; a copy without   equivalence to the RTL (``make equivalence``)
-                    taps and fillers for simulation
+Netlist             final stage, scan stitched; a copy without   the sign-off's rtl and equiv checks; ``make equivalence``
+                    taps and fillers for simulation              gives no answer on this netlist (listed)
 SPEF (SS, TT, FF)   the sign-off's extraction, copied            the sign-off's slack check, which times with it
 SDC (w, n, shift)   ``scripts/handoff_sdc.tcl``, stand-alone     the project's constraints, same statements and worst
                                                                  slacks per corner (``make handoff-checks``)

@@ -115,7 +115,7 @@ What stays open
 ~~~~~~~~~~~~~~~
 
 Each is listed in ``signoff/pending`` with its figure, but the last, which is
-written in run 21.
+written in runs 20 and 21.
 
 * The starting utilization of the netlist on release 1.0's outline is 67.8%
   against 62%. The half-band decimators and the Farrow limit it, and the
@@ -129,6 +129,9 @@ written in run 21.
   backlog that the run aims at.
 * Mutant 28 survives; a property proof shows that the value it changes is
   never read.
+* The equivalence checker gives no answer on this release's routed netlist
+  and on one of its three bad cases. The sign-off's rtl and equiv checks
+  prove the netlists and stand in for it in ``make test``.
 * Four breaches of the test-mode rules show nothing in a zero-delay netlist
   run and are not simulated as refused cases (run 20), and the cause of the
   mode w model gap on release 1.3's layout was not found.
