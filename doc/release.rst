@@ -109,7 +109,12 @@ it, in this order.
    * - ``make handoff-checks`` and ``make handoff-cases``
      - PASS: every SDC, model and the abstract; all three bad views refused
 
-No separate ``signoff run --release`` was made for release 1.4. CI_LINE
+No separate ``signoff run --release`` was made for release 1.4. The landing
+check (``.ci/run``) failed on clean clones of ``7eddac3`` (the equivalence
+checker gave no answer on a bad case) and ``299094a`` (the sign-off's rtl
+check found no routed DEF yet), and passed on a clean clone of ``24f9609``
+with an empty ``HOME`` and no other environment than ``PATH``, alone, in 36
+minutes (2,133 s).
 
 What stays open
 ~~~~~~~~~~~~~~~
