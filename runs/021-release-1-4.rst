@@ -215,6 +215,12 @@ folder, at ``THREADS=8``:
   the routed netlist against the synthesized one; the equiv check alone took
   2 minutes), so ``make test`` now runs them in the checker's place, and the
   checker's targets are listed (``equivalence_checker``) and run outside it.
+* A second landing check, on ``299094a``, stopped after 6 minutes, since the
+  sign-off's rtl check reads its whole files list and found no routed DEF
+  yet; both stand-in checks now wait for the layout (``24f9609``). The landing
+  check then passed on a clean clone of ``24f9609`` with an empty ``HOME``
+  and no other environment than ``PATH``, alone: 1 passed, 0 failed, 2,133 s
+  (the rtl check 1,077 s of it, the equiv check 126 s).
 
 The scan shift run found eight chains of 2,766 to 2,767 flops (22,131 flops,
 nine lockup latches), each exact in length and inversion. The random start
