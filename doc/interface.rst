@@ -94,10 +94,11 @@ whose start is counted and whose first sample has not left when the restart
 comes is counted but never shown.
 
 ``clk_core_out`` has no pulse shorter than the running clock's steady phases,
-and in mode W its steady low phase is 307.3 ps at SS and 336.0 ps at FF, under
-half a pll_a period (Specification, Clocks, clock mux and mode switch). It pauses at a
-mode switch (5.77 to 7.14 ns for W to N, 3.51 to 4.23 ns for N to W) and stops
-while ``rst_core_n`` is low and for up to three pll_b cycles after.
+and in mode W its shorter steady phase (low at SS, high at FF) is under half a
+pll_a period; the README's table of targets gives its length (Specification,
+Clocks, clock mux and mode switch). It pauses at a mode switch (5.77 to
+7.14 ns for W to N, 3.51 to 4.23 ns for N to W) and stops while ``rst_core_n``
+is low and for up to three pll_b cycles after.
 
 A timing-advance word is a one-cycle ``fft_ta_valid`` with ``fft_ta_data``.
 It sets the offset, in output samples, of every later window until the next
