@@ -126,10 +126,9 @@ Clocks
   ``rst_core_n``. That clock pauses for a few nanoseconds at every mode
   switch and stops while ``rst_core_n`` is low, and the pulse under way when
   the reset falls can be cut short. The mux gives no pulse shorter than the
-  running clock's steady phases. In mode W the steady phases at
-  ``clk_core_out`` are 348.9 ps (low) and 360.3 ps (high) at SS, 354.1 and
-  355.1 ps at FF, so the low phase at SS is 5.7 ps under half a pll_a period
-  (timed mode-switch run, run 18).
+  running clock's steady phases. In mode W the shorter steady phase at
+  ``clk_core_out`` (low at SS, high at FF) is under half a pll_a period; the
+  README's table of targets gives its length.
 * Every clock that stops, stops low, and PLL A stops only in mode N
   (Interface notes, Stopped clocks and test mode).
 * ``test_mode`` puts scan_clk on every tree and releases the reset
